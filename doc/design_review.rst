@@ -1,0 +1,95 @@
+Kalij-DIR design review
+=======================
+
+The plan was reviewed against the requirements alone, before design work, by reviewers who had no part in it. They worked
+concrete cases through it and reported only faults that they could show. Fifteen faults were reported, three of them twice, so
+twelve stand below. Each was checked, and the plan was changed before the RTL was written. The last column names the bench
+run or flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A misses in a full set and evicts V, which has sharers. C for V reaches issue 6 cycles after A. A 5-deep same-set
+       history has dropped A, and V enters the TSB only at A's edge 7, so C issues, reads after A's write, misses V and is
+       granted V while its old sharers still hold it.
+     - The same-set history is 6 cycles deep.
+     - bench run ``test=dr1``; the pipeline model, whose 5-deep variant fails
+   * - DR-2
+     - high
+     - B takes Y from Shared {3,5} to Exclusive {7} and waits for acknowledgments. A later miss in the same set picks Y's way
+       as victim and back-invalidates socket 7, which has no copy yet. B then grants Y to 7, and Y has no directory entry,
+       so a later read for ownership makes a second owner.
+     - TSB entries record bank, set and way. Issue sends a busy-way mask, the bank never picks a busy way, and a request
+       waits while all four ways of its set are busy.
+     - bench run ``test=dr2``; the pipeline model with more lines than ways in one set
+   * - DR-3
+     - high
+     - Way 1 has a 2-bit error. A hit on way 0 rewrites the row, and way 1 goes back as uncorrected bits with fresh check
+       bits, so the error turns into a clean but wrong sharer map.
+     - An uncorrectable partner way is written back as its raw code word with its original check bits. An uncorrectable
+       way is never matched or victimized, and is logged.
+     - bench run ``test=ecc``, with 1-bit and 2-bit errors injected through ECC_INJECT
+   * - DR-4
+     - high
+     - The SRAM rows draw about 2.2 W/mm2 from the macros. With one feed point per bump at a 50 um pitch, a measured ASAP7
+       case scales to about 3.8% static drop, over the 3% limit.
+     - Bumps are modelled as feed points across each pad on the M9 straps, the M8 and M9 mesh is denser over the SRAM rows,
+       SRAM clocks are gated, and the drop budget is written per layer group.
+     - the sign-off ``ir`` check with the bump sources; a drop estimate at placement
+   * - DR-5
+     - medium
+     - "Any N consecutive lines in N banks" and "every bank sees every set" contradict each other with set = ``line[7:0]``.
+       The first hash collided at tag steps, giving about 998 requests per kilocycle on consecutive lines.
+     - The bank is ``(set + c * tag) mod N``, c = 1 for 6 to 9 banks and 3 for 10.
+     - bench run ``test=workload`` (its window crosses a tag step and prints the throughput figure)
+   * - DR-6
+     - medium
+     - With 2 TSB entries and 2 lines in a 4-way set, the model never has two requests in the pipeline and never evicts, so
+       DR-1 and DR-2 cannot show.
+     - At least 4 TSB entries, 3 sockets, and more lines than ways in one set, with the ways cut and the cut stated.
+     - ``make model``
+   * - DR-7
+     - medium
+     - Once evictions with sharers start, each holds a TSB entry for the acknowledgment round trip R, so the rate is at most
+       30 / (13 + R), about 0.14 a cycle at R = 200.
+     - The throughput target is defined on interleaved traffic that needs no back-invalidation, with a fixed acknowledgment
+       latency, and the eviction bound is stated and measured once.
+     - bench runs ``test=workload`` and ``test=evict``
+   * - DR-8
+     - medium
+     - Acknowledgments had no ready, so they were accepted during a core reset. ``req_ready`` stayed high for the
+       synchronizer's latency after ``rst_n`` fell, and requests taken then were lost.
+     - Every input channel has a ready, forced low at once by the raw reset of its domain.
+     - bench runs ``test=reset_core`` and ``test=reset_ring``, each with a transfer in the first cycle after the reset
+   * - DR-9
+     - medium
+     - Channels of 8 to 9 um must hold about 510 um2 of bank logic (75 to 109% full after growth), and ASAP7 rows under 14 um
+       beside a macro get no taps.
+     - Channels are at least 15 um wide. Width follows from the rows, height from 52% utilization.
+     - the floorplan check in CI (channel widths, taps); the placement density map
+   * - DR-10
+     - medium
+     - The plan's cell breakdown reached 50,000 only by overstating the small units. A recount gives about 42,000 at 8 banks,
+       so the sizing rule may choose 10 banks.
+     - Recount at first synthesis, set ``NUM_BANKS`` from the synthesized cell count, and size the floorplan for it.
+     - the first synthesis run record
+   * - DR-11
+     - medium
+     - Sign-off adds ``macro_mw`` to each macro's Liberty power, which is already about 2.5 mW for an ungated 256x128 SRAM,
+       so entering 4 mW counts about 6.5 mW.
+     - ``macro_mw`` is set to the estimate less the workload's Liberty figure. SRAM clocks are gated.
+     - the sign-off power report, per instance, against the estimate
+   * - DR-12
+     - medium
+     - With the bounding box as the die, sign-off's core area and utilization are the box's (about 39%), not the L's.
+     - The die is a true L, proven on a trial floorplan through global routing and an early sign-off. Utilization is
+       measured by our own script over the L.
+     - the trial floorplan run record; the floorplan check in CI

@@ -1,0 +1,72 @@
+Kalij-DIR integration notes
+===========================
+
+These notes are for the chip team that places Kalij-DIR in the node controller. The block is delivered as a hard macro with
+its GDS, netlist, LEF abstract, Liberty timing model and constraints. Ports and behaviour are in "Kalij-DIR interface".
+
+Outline and pins
+----------------
+
+- The outline is an L: the bounding box less its north-east quarter, which the memory controller's scheduler occupies. The
+  LEF abstract shows the L.
+- Request and response pins are on the west edge, snoops and acknowledgments on the south edge of the south-west quarter,
+  and the memory command pins at the inner-corner end of the notch's east-facing edge. Ring, clocks, resets and scan are on
+  the north edge of the west arm.
+- In the revised top-level floorplan the memory command pins move to the inner-corner end of the notch's north-facing edge.
+  That revision is delivered as its own set of views.
+- Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins are its M9 straps.
+
+Clocks and resets
+-----------------
+
+- ``clk`` runs at 900 MHz and ``ring_clk`` at 100 MHz. The two are asynchronous, and every crossing between them is inside the
+  block.
+- ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, each alone. Their raw pins force the block's input
+  readies low at once, so no transfer is taken in reset. Each is released through its own synchronizer.
+- After ``rst_n`` is released, ``req_ready`` stays low for the 256 cycles of directory initialization.
+
+Timing at the ports
+-------------------
+
+Every port is registered inside the block next to its pins. The budgets below are the time outside the block, from the mean
+clock arrival at the block's port registers, in functional mode. In scan shift mode every port has 5 ns at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Revised floorplan
+   * - request
+     - 444 ps
+     - 556 ps
+   * - response
+     - 444 ps
+     - 444 ps
+   * - acknowledgments
+     - 500 ps
+     - 500 ps
+   * - snoops
+     - 467 ps
+     - 556 ps
+   * - memory command
+     - 389 ps
+     - 389 ps
+   * - ring (on ``ring_clk``)
+     - 5 ns
+     - 5 ns
+
+Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
+
+Power
+-----
+
+The static IR-drop limit is 3% per rail for the block and the chip together, and our sign-off counts the drop from bump feed
+points on a 50 um pitch per rail down to the cells. The chip's share above the M9 straps must be agreed with the top level.
+The macro power figures are estimates (4 mW per 256x128 SRAM and 1.5 mW per 32x46 register file).
+
+Scan
+----
+
+There are 21 scan chains. Chains 0 to 19 are clocked by ``clk`` and chain 20 by ``ring_clk``. ``scan_en`` is 1 for shift. In
+functional mode it must be held at 0.

@@ -1,0 +1,662 @@
+Kalij-DIR interface
+===================
+
+Kalij-DIR is the home directory for one quarter of the node controller's local memory. Requests from the coherent link
+layer arrive on one channel, and the block answers with responses, memory commands for the memory controller, and snoops to
+the sockets, which answer each snoop with an acknowledgment. Configuration, error counters and logs are reached through the
+register ring. This document gives everything that is seen at the ports and in the registers. It is the reference for the
+testbench and for the reference model.
+
+Ports
+-----
+
+Every channel is valid/ready. A transfer happens on a rising edge of its clock where both valid and ready are high. Once
+valid is high, the sender keeps valid and data unchanged until the transfer happens. All ports but the ring, ring clock and
+ring reset are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.111 ns (900 MHz)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock, 10 ns (100 MHz), asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous
+   * - ``req_valid``, ``req_data``
+     - in
+     - 1, 112
+     - request from the link layer
+   * - ``req_ready``
+     - out
+     - 1
+     - request accepted
+   * - ``rsp_valid``, ``rsp_data``
+     - out
+     - 1, 80
+     - response to the requesting socket
+   * - ``rsp_ready``
+     - in
+     - 1
+     -
+   * - ``mem_cmd_valid``, ``mem_cmd_data``
+     - out
+     - 1, 64
+     - command to the memory controller
+   * - ``mem_cmd_ready``
+     - in
+     - 1
+     -
+   * - ``snp0_valid``, ``snp0_data``
+     - out
+     - 1, 72
+     - snoops to even-numbered sockets
+   * - ``snp0_ready``
+     - in
+     - 1
+     -
+   * - ``snp1_valid``, ``snp1_data``
+     - out
+     - 1, 72
+     - snoops to odd-numbered sockets
+   * - ``snp1_ready``
+     - in
+     - 1
+     -
+   * - ``ack0_valid``, ``ack0_data``
+     - in
+     - 1, 24
+     - snoop acknowledgments, first channel
+   * - ``ack0_ready``
+     - out
+     - 1
+     - high except in core reset
+   * - ``ack1_valid``, ``ack1_data``
+     - in
+     - 1, 24
+     - snoop acknowledgments, second channel
+   * - ``ack1_ready``
+     - out
+     - 1
+     - high except in core reset
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - ring packets from the upstream node, on ``ring_clk``
+   * - ``ring_in_ready``
+     - out
+     - 1
+     -
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - ring packets to the downstream node, on ``ring_clk``
+   * - ``ring_out_ready``
+     - in
+     - 1
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 21
+     - scan chain inputs (chains 0 to 19 on ``clk``, chain 20 on ``ring_clk``)
+   * - ``scan_out``
+     - out
+     - 21
+     - scan chain outputs, low until the chains are stitched in the layout
+
+Message formats
+---------------
+
+Bit 0 is the least significant bit. Unused codes are listed with what the block does with them.
+
+Request (``req_data``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - opcode
+     - 0 RdShared, 1 RdExcl, 2 Upgrade, 3 WbDirty, 4 EvictClean; 5 to 15 are unsupported
+   * - 8:4
+     - socket
+     - requesting socket, 0 to 31
+   * - 20:9
+     - tag
+     - transaction tag, returned in the response and the memory command
+   * - 50:21
+     - line
+     - line address; set is ``line[7:0]``, directory tag is ``line[29:8]``
+   * - 52:51
+     - vnet
+     - virtual network, returned in the response
+   * - 55:53
+     - qos
+     - QoS class, returned in the response
+   * - 63:56
+     - buffer
+     - link-layer data buffer, passed to the memory command
+   * - 75:64
+     - context
+     - requester context, returned in the response
+   * - 103:76
+     - reserved
+     - must be zero
+   * - 111:104
+     - check
+     - lane parity over bits 103:0
+
+The check field is even parity in eight lanes: ``check[k]`` is the XOR of every bit ``i`` of 103:0 with ``i mod 8 == k``.
+The same rule, with the number of lanes and the covered bits given in each table, protects every outgoing message.
+
+Response (``rsp_data``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - opcode
+     - 0 GntShared, 1 GntExcl, 2 GntUpgrade, 3 WbAck, 4 EvictAck, 5 Nack; 6 to 15 are never sent
+   * - 8:4
+     - socket
+     - the request's socket
+   * - 20:9
+     - tag
+     - the request's tag
+   * - 50:21
+     - line
+     - the request's line
+   * - 52:51
+     - vnet
+     - the request's vnet
+   * - 55:53
+     - qos
+     - the request's qos
+   * - 59:56
+     - status
+     - bit 0 check error, bit 1 format error, bit 2 no way, bit 3 directory error
+   * - 71:60
+     - context
+     - the request's context
+   * - 79:72
+     - check
+     - lane parity over bits 71:0, eight lanes
+
+GntShared and GntExcl promise the line's data from memory (the block also sends a Read memory command for it). GntUpgrade
+grants ownership of a copy that the socket already holds, with no data. A Nack changes nothing and has at least one of status
+bits 0 to 2 set. Status bit 3 may accompany any opcode.
+
+Memory command (``mem_cmd_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 1:0
+     - command
+     - 0 Read (memory sends the line to the socket's buffer), 1 Write (memory takes the dirty line from the socket's buffer);
+       2 and 3 are never sent
+   * - 31:2
+     - line
+     - the request's line
+   * - 36:32
+     - socket
+     - the request's socket
+   * - 48:37
+     - tag
+     - the request's tag
+   * - 56:49
+     - buffer
+     - the request's buffer
+   * - 63:57
+     - check
+     - lane parity over bits 56:0, seven lanes
+
+Snoop (``snp0_data``, ``snp1_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 1:0
+     - type
+     - 0 SnpInv, 1 SnpDown, 2 SnpBackInv; 3 is never sent
+   * - 6:2
+     - target
+     - socket that receives the snoop; even on ``snp0``, odd on ``snp1``
+   * - 11:7
+     - entry
+     - transaction buffer entry, to be returned in the acknowledgment
+   * - 41:12
+     - line
+     - snooped line
+   * - 46:42
+     - socket
+     - socket of the request that caused the snoop
+   * - 58:47
+     - tag
+     - tag of that request
+   * - 60:59
+     - vnet
+     - vnet of that request
+   * - 63:61
+     - qos
+     - qos of that request
+   * - 71:64
+     - check
+     - lane parity over bits 63:0, eight lanes
+
+SnpInv and SnpBackInv ask the target to drop its copy. SnpDown asks an owner to keep a shared copy. In every case the target
+first writes any dirty data of the line to memory, and acknowledges only after that write is visible in memory. A socket that
+has sent WbDirty for the line and not yet received WbAck answers the snoop from its writeback buffer in the same way. A
+back-invalidation carries the socket, tag, vnet and qos of the request whose miss evicted the line.
+
+Acknowledgment (``ack0_data``, ``ack1_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 4:0
+     - entry
+     - the snoop's entry field
+   * - 9:5
+     - socket
+     - acknowledging socket, recorded in the protocol error log
+   * - 23:10
+     - line
+     - bits 13:0 of the snooped line, compared with the entry's line
+
+Either channel may carry any acknowledgment. A socket sends exactly one acknowledgment for each snoop.
+
+Ring packet (``ring_in_data``, ``ring_out_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 1:0
+     - kind
+     - 0 read, 1 write, 2 response, 3 other
+   * - 5:2
+     - hops
+     - nodes still to pass; a read or write with hops 0 is for this node
+   * - 13:6
+     - address
+     - register address
+   * - 45:14
+     - data
+     - write data, or read data in a response
+   * - 47:46
+     - status
+     - in a response: 0 done, 1 core in reset, 2 unknown address; 3 is never sent
+
+A read or write with hops other than 0 leaves on ``ring_out`` with hops less one and every other bit unchanged. Responses and
+kind 3 packets leave unchanged. A read or write for this node is taken by the node and answered by one response on
+``ring_out``, with hops 0, the request's address, status, and for a read the register's value (0 for a write or when the
+status is not 0). Packets leave in the order in which they arrived. The node holds one request for itself at a time, and
+``ring_in_ready`` stays low while it does and while ``ring_out`` is full.
+
+Directory behaviour
+-------------------
+
+Each line is Invalid (not in the directory), Shared (one or more sockets hold read-only copies, listed in the sharer map) or
+Exclusive (one socket, the owner, holds the line and may have written it). The directory is sparse: it holds at most four
+lines of each set of each bank, and a new line that finds no free way evicts one, which first invalidates its copies.
+
+A request is served in three parts: the directory lookup and update, the messages it sends at once, and, where sockets must
+be snooped, a completion that is sent when every acknowledgment has arrived. A request that needs snoops gets its response
+and memory command (if any) only at its completion. Its line stays held in the transaction buffer (TSB) until then, so every
+later request to the line waits, and reads memory only after every dirty copy has been written back.
+
+Requests
+~~~~~~~~
+
+``S`` is the sharer map (for Exclusive, only the owner's bit), ``r`` the requester's bit, and ``others = S & ~r``. ``n`` is the
+number of bits in ``others``. Where ``n`` is 0 the response and memory command leave at once; otherwise the snoops leave at
+once and the response and memory command at completion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Line state
+     - New state
+     - Snoops
+     - Response
+     - Memory
+   * - RdShared
+     - Invalid
+     - Shared, {r}
+     - none
+     - GntShared
+     - Read
+   * - RdShared
+     - Shared
+     - Shared, S + r
+     - none
+     - GntShared
+     - Read
+   * - RdShared
+     - Exclusive
+     - Shared, S + r
+     - SnpDown to the owner, if not r
+     - GntShared
+     - Read
+   * - RdExcl
+     - Invalid
+     - Exclusive, {r}
+     - none
+     - GntExcl
+     - Read
+   * - RdExcl
+     - Shared or Exclusive
+     - Exclusive, {r}
+     - SnpInv to others
+     - GntExcl
+     - Read
+   * - Upgrade
+     - Shared, r in S
+     - Exclusive, {r}
+     - SnpInv to others
+     - GntUpgrade
+     - none
+   * - Upgrade
+     - Exclusive, owner r
+     - unchanged
+     - none
+     - GntUpgrade
+     - none
+   * - Upgrade
+     - any other
+     - as RdExcl
+     - as RdExcl
+     - GntExcl
+     - Read
+   * - WbDirty
+     - Exclusive, owner r
+     - Invalid
+     - none
+     - WbAck
+     - Write
+   * - WbDirty
+     - any other
+     - unchanged
+     - none
+     - WbAck
+     - none
+   * - EvictClean
+     - Shared, r in S
+     - S - r (Invalid if empty)
+     - none
+     - EvictAck
+     - none
+   * - EvictClean
+     - Exclusive, owner r
+     - Invalid
+     - none
+     - EvictAck
+     - none
+   * - EvictClean
+     - any other
+     - unchanged
+     - none
+     - EvictAck
+     - none
+
+Notes on the table:
+
+- The "any other" rows are the crossings that the protocol allows. A WbDirty or EvictClean from a socket that the directory no
+  longer lists crossed a snoop that the socket has already answered, so the directory only acknowledges it. An Upgrade from a
+  socket that is no longer a sharer crossed an invalidation, so it is served as a read for ownership.
+- A line becomes Invalid by WbDirty, by EvictClean of its last holder, or by eviction. Its way is then free.
+- RdShared of a line that the requester owns, and RdExcl from a current sharer or owner, follow the table with ``others``
+  leaving the requester out. Sockets are expected not to send them.
+- A request that misses (line Invalid) with RdShared, RdExcl or Upgrade allocates a way. WbDirty and EvictClean never allocate.
+
+Requests that are answered with Nack change nothing and send nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Status bit
+   * - the check field does not match bits 103:0
+     - 0, check error
+   * - unsupported opcode, or a reserved bit set
+     - 1, format error
+   * - a miss that needs a way, and no way of the set can be allocated
+     - 2, no way
+
+A check error takes precedence. The Nack goes to the socket, tag and other fields as received, even when the check failed.
+Every Nack with status bit 0 or 1 counts in REQ_ERR_COUNT.
+
+Allocation and eviction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A line maps to bank ``(line[7:0] + c * line[29:8]) mod NUM_BANKS``, with ``c`` 1 for 6 to 9 banks and 3 for 10, and to set
+``line[7:0]`` of that bank. A miss takes the lowest-numbered invalid way of the set. With no invalid way, it takes the way
+under the bank's victim pointer, or the next one after it (in the order 0, 1, 2, 3, 0), skipping busy ways and ways with an
+uncorrectable error, and the pointer then moves to the way after the victim. Each bank has one 2-bit pointer for all its
+sets, which is 0 after reset.
+
+A way is busy while the request that last wrote it is waiting for acknowledgments. A request whose set has four busy ways
+waits at issue. A set whose ways are all busy or unreadable has no way to give, and the request is answered with Nack (no
+way).
+
+The victim's sharers get SnpBackInv, and the victim's line is held in the TSB until all its acknowledgments have arrived.
+Every valid way has at least one sharer, so every eviction sends at least one back-invalidation. The request that evicted
+gets its own response at once.
+
+Transaction buffer and acknowledgments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TSB has 32 entries. Each request holds one from issue until its directory write, or, when it snoops, until its
+completion has been queued. An eviction holds one from its directory write until its last acknowledgment. The snoop's entry
+field names the entry, and an acknowledgment decrements that entry's counter.
+
+- Two acknowledgments in one cycle to one entry are both counted.
+- An acknowledgment for an entry that is not waiting for acknowledgments (free, or still in the pipeline), or whose line
+  bits differ from the entry's, is dropped and logged as a protocol error. Nothing else changes.
+- Where two acknowledgments in one cycle would take a counter below zero, the one on ``ack0`` is counted and the one on
+  ``ack1`` is dropped and logged.
+- When an entry's counter reaches zero, its completion (response, and memory command where the table has one) is queued as
+  soon as the response and memory command queues have room, and the entry is freed. An eviction entry sends nothing.
+
+Error checking of the directory
+-------------------------------
+
+Each way is 64 bits: data bits 56:0 are tag (21:0), state (24:22; 0 Invalid, 1 Shared, 2 Exclusive) and sharer map (56:25),
+and bits 63:57 are the check bits of an extended Hamming code. Code positions 1 to 63 hold the check bits ``c[j]`` at position
+``2**j`` (j = 0 to 5) and the data bits, in order from bit 0, at the other positions. ``c[j]`` is the XOR of the data bits
+whose position has bit ``j`` set. Bit 63 is the XOR of the 57 data bits and the six check bits, and bits 62:57 are ``c[5:0]``.
+An all-zero way is Invalid with correct check bits. A state code of 3 to 7 with correct check bits reads as Invalid.
+
+The syndrome is seven bits: bit 6 is the overall parity error and bits 5:0 are the recomputed ``c`` XOR the stored ``c``.
+With bit 6 set the error is correctable (one bit, at the position that bits 5:0 give, or the parity bit itself when they are
+0). With bit 6 clear and bits 5:0 not zero the error is uncorrectable.
+
+- A correctable error is corrected on every read and counted. The corrected value is used and, where the row is written, is
+  written back with fresh check bits.
+- A way with an uncorrectable error is never matched and never chosen as a victim. Where the other way of its SRAM row is
+  written, it is written back exactly as it was read, so the error stays detectable. The response of a request whose set held
+  such a way has status bit 3 set.
+- Each lookup counts at most one correctable and one uncorrectable error, in CE_COUNT and UE_COUNT, and logs the
+  lowest-numbered way of each kind.
+
+Error injection (ECC_INJECT) flips two bit positions of one way's 64-bit code word at the next directory write of the
+selected bank whose SRAM row holds that way, whether that way is the one updated or its partner. Equal positions flip one
+bit. The arm bit clears when the flip is applied.
+
+Registers
+---------
+
+Registers are 32 bits wide and sit in the core clock domain. Bits not listed read 0 and ignore writes. A write to a counter
+or a log clears it, whatever the data. Core reset sets every register to 0 (ID aside). A read or write that reaches the block
+while the core is in reset is answered with status 1 and data 0. An address not listed is answered with status 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ID
+     - read
+     - 31:16 0x4B44, 15:8 1 (version), 3:0 NUM_BANKS
+   * - 0x01
+     - CONTROL
+     - read, write
+     - bit 0 hold: no request issues while it is 1
+   * - 0x02
+     - STATUS
+     - read
+     - bit 0 directory initialized, 6:1 TSB entries in use, bit 7 pipeline and queues empty
+   * - 0x03
+     - ECC_INJECT
+     - read, write
+     - bit 0 arm, 4:1 bank, 6:5 way, 12:7 first bit, 18:13 second bit
+   * - 0x04
+     - CE_COUNT
+     - read, write clears
+     - 15:0 lookups with a correctable error, saturating at 0xFFFF
+   * - 0x05
+     - UE_COUNT
+     - read, write clears
+     - 15:0 lookups with an uncorrectable error, saturating
+   * - 0x06
+     - CE_LOG
+     - read, write clears
+     - bit 0 valid, 4:1 bank, 12:5 set, 14:13 way, 21:15 syndrome, bit 22 overflow
+   * - 0x07
+     - UE_LOG
+     - read, write clears
+     - as CE_LOG
+   * - 0x08
+     - PROTO_COUNT
+     - read, write clears
+     - 15:0 dropped acknowledgments, saturating
+   * - 0x09
+     - PROTO_LOG
+     - read, write clears
+     - bit 0 valid, 5:1 entry, 10:6 socket, 12:11 kind (0 entry not waiting, 1 line mismatch, 2 below zero), bit 13
+       overflow
+   * - 0x0A
+     - REQ_ERR_COUNT
+     - read, write clears
+     - 15:0 requests answered with a check or format error, saturating
+
+A log keeps its first event. A later event while it is valid sets the overflow bit and changes nothing else.
+
+Ordering and shared resources
+-----------------------------
+
+Requests issue in the order in which they were accepted. A request that must wait holds every later request behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two requests to one line
+     - the later waits until the earlier's TSB entry is freed, so it sees the earlier's directory update and, after a
+       snoop, memory written back; their responses and memory commands leave in request order
+   * - a request to a line held by an eviction
+     - waits until every back-invalidation has been acknowledged
+   * - two requests to one set of one bank within six cycles of issue
+     - the later waits; no visible effect but time
+   * - two requests to one bank one or five cycles apart at issue
+     - the later waits; no visible effect but time
+   * - fewer than two TSB entries free and not reserved
+     - issue waits
+   * - all four ways of the set busy
+     - issue waits until one is freed
+   * - an output held not ready
+     - its queue fills, issue waits once its credits are used, and nothing is lost; the other outputs drain what they hold
+   * - responses to different lines
+     - those sent at once leave in acceptance order; a completion leaves when its last acknowledgment is counted, so the
+       order between lines is free; the same holds for memory commands
+   * - snoops
+     - for one socket, in the order in which they were generated; between sockets the order is free; the snoops of one
+       request leave lowest socket first on each channel
+   * - two acknowledgments to one entry in one cycle
+     - both are counted
+   * - a completion and a new response in the same cycle
+     - the pipeline's response goes first; the completion waits for room
+   * - CONTROL.hold set
+     - a request already issued completes; later ones wait in the request input register
+   * - ring packets
+     - leave in arrival order
+
+Resets
+------
+
+Each reset is asynchronous at its pin and is released inside the block through a two-stage synchronizer in its own domain.
+
+Core reset (``rst_n`` low):
+
+- ``req_ready``, ``ack0_ready`` and ``ack1_ready`` fall at once, without waiting for a clock edge, and stay low until the
+  synchronized reset has been released. ``req_ready`` then stays low until the directory has been initialized, which takes
+  256 cycles and writes every way of every bank as Invalid.
+- The pipeline, the TSB, the queues and every register are cleared. Outputs of the core domain fall to not valid within
+  three ``clk`` cycles of ``rst_n`` falling. Messages not yet sent are lost.
+- The ring node keeps running. Ring reads and writes of registers during the core reset are answered with status 1.
+- Acknowledgments that arrive after the reset for entries that it cleared are dropped and logged as protocol errors.
+
+Ring reset (``ring_rst_n`` low):
+
+- ``ring_in_ready`` falls at once and stays low until the synchronized ring reset has been released. ``ring_out_valid``
+  falls within three ``ring_clk`` cycles.
+- The ring node and its side of the register handshake are reset, and a ring request in progress is lost. The core keeps
+  running, and registers keep their values.
+
+The first transfer after a reset ends is accepted normally: a request offered in the first cycle in which ``req_ready`` is
+high is served, and likewise an acknowledgment in the first cycle of ``ack0_ready`` or a ring packet in the first cycle of
+``ring_in_ready``.
+
+Throughput
+----------
+
+On interleaved traffic (one request a cycle on consecutive lines, with no request that needs snoops and every output ready)
+the block accepts one request every cycle. A request that evicts a line with sharers holds TSB entries for about 13 cycles
+plus the acknowledgment round trip ``R``, so under such traffic the rate is bounded by about ``30 / (13 + R)`` requests a
+cycle.

@@ -1,0 +1,222 @@
+Kalij-DIR specification
+=======================
+
+Kalij-DIR is one of the four slices of the node controller's coherence directory. The node controller joins up to eight
+four-socket chassis into one coherent system of 32 sockets, and each slice is the home directory for a quarter of local
+memory, interleaved by line address. The directory is sparse and full-map: it tracks only the lines that remote sockets hold,
+with one sharer bit per socket, and it counts acknowledgments instead of tracking them per sharer. The directory
+organizations that this choice was made from are compared in "Architecture of the Massively Parallel Computer JUMP-1",
+section 3.2. We do not use its pseudo full-map scheme.
+
+The block is one flat level, ``kalij_dir``, implemented in ASAP7 at 900 MHz with OpenROAD-flow-scripts and our own Tcl hooks.
+Everything seen at its ports and registers is given in the interface document (Kalij-DIR interface). This document gives the
+organization behind it, the pipeline, clocking, floorplan and the budgets that the implementation is held to.
+
+Directory organization
+----------------------
+
+- The line address is 30 bits, which covers 64 GiB of home memory with 64-byte lines. The link layer has already removed the
+  slice-select bits.
+- The set index is ``line[7:0]`` and the tag is ``line[29:8]``. Tag and set together give the whole line, so the bank choice
+  needs no bits of its own.
+- The bank is ``(set + c * tag) mod NUM_BANKS``, with ``c`` 1 for 6 to 9 banks and 3 for 10. Inside a block of 256 lines,
+  consecutive lines take the banks in turn. Where the tag steps, no two lines 1 or 5 apart share a bank, and every bank sees
+  all 256 sets.
+- ``NUM_BANKS`` is the sizing parameter. It is set once, after the first synthesis, to the value from 6 to 10 whose
+  synthesized cell count comes nearest 50,000. Each bank has two ``fakeram_256x128`` SRAMs.
+- A bank is 4-way by 256 sets. SRAM 0 holds ways 0 and 1 of a set and SRAM 1 holds ways 2 and 3. A way is 64 bits: tag 22,
+  state 3, sharer map 32 and SEC-DED check 7. The SRAM has no write mask, so a write rewrites both ways of the row, and the
+  bank keeps the other way (the partner) of each lookup in flight for that merge.
+- Stable states are Invalid, Shared and Exclusive. Transient states live only in the transaction buffer (TSB).
+- After a core reset, an initialization pass writes every set of every bank as Invalid with correct check bits, which takes
+  256 cycles with all banks in parallel. ``req_ready`` stays low until it ends. Nothing reads a set before it is written, so
+  gate-level simulation may start the SRAMs with random contents.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - ``dir_ingress``, ``dir_hash``
+     - skid-buffered request input register, message checks, bank hash, issue checks, busy-way mask, issue register
+   * - Bank (``NUM_BANKS`` copies)
+     - ``dir_bank``
+     - bank address register, two SRAMs, 256-bit data register, SEC-DED correction of four ways, tag compare, victim choice,
+       partner-way merge and ECC encode
+   * - Protocol stage
+     - ``dir_protocol``
+     - next state and sharer update, response, memory command, invalidation set, TSB update, write-back
+   * - Invalidation expander
+     - ``dir_expander``
+     - 8-entry queue of invalidation sets, at most two snoops a cycle on ``snp0`` and ``snp1``
+   * - TSB
+     - ``dir_tsb``
+     - 32 entries, line, bank, way, transient state and acknowledgment counter in flip-flops, completion payload in two
+       ``fakeregfile_32x46``
+   * - Output queues
+     - ``dir_queue``
+     - response and memory command queues with issue credits
+   * - Initialization
+     - ``dir_init``
+     - directory initialization after core reset
+   * - Register ring
+     - ``dir_ring_node``, ``dir_regs``
+     - ring node on ``ring_clk``, registers, error counters and logs in the core domain, four-phase handshake between them
+   * - Wrappers
+     - ``dir_sram_256x128``, ``dir_regfile_32x46``, ``dir_clock_gate``, ``dir_sync``, ``dir_reset_sync``
+     - SRAMs with their clock gates, the clock-gate cell, synchronizers
+
+Pipeline
+--------
+
+A request captured in the request input register (RQ) at edge 0 writes the directory at edge 8 and reaches the response
+queue at edge 7. This meets the 8-cycle bound with no cycle to spare. The two long wire crossings, the issue bus out to the
+banks and the result bus back to the protocol stage, each get a whole cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+     - Work in the cycle before it
+   * - 0
+     - request input (RQ)
+     - ingress, west edge
+     - port input, message checks
+   * - 1
+     - issue (IS), TSB entry written
+     - ingress
+     - same-line and same-set checks, bank port check, TSB and credit checks, bank hash
+   * - 2
+     - bank address (BA)
+     - bank
+     - issue bus crosses the block
+   * - 3
+     - SRAM address captured (read)
+     - bank
+     -
+   * - 4
+     - bank data (BD, 256 bits)
+     - bank
+     - SRAM access, 218 ps typical
+   * - 5
+     - bank result (BR)
+     - bank
+     - correct four ways, compare tags, pick the hit or victim way
+   * - 6
+     - protocol input (PI)
+     - protocol stage
+     - result bus crosses the block
+   * - 7
+     - protocol output (PW): queues, TSB update, write-back
+     - protocol stage
+     - next state, sharer update, acknowledgment count, message fields
+   * - 8
+     - SRAM write captured
+     - bank
+     - write-back bus crosses back, partner merge, ECC encode
+
+Issue rules
+~~~~~~~~~~~
+
+A request waits in RQ, and every later request waits behind it, while any of these holds:
+
+#. Same line. Its line equals the line of a valid TSB entry.
+#. Same set. Its bank and set equal those of a request issued in the last 6 cycles. Five cycles cover the directory write,
+   and the sixth covers a victim line, which enters the TSB only at edge 7.
+#. Bank port. Its bank had a request issued 1 cycle ago or exactly 5 cycles ago. The read is at issue + 2 and the write at
+   issue + 7, and since that distance is odd and a bank takes at most one lookup every two cycles, the read and write of two
+   lookups never meet on the single port.
+#. TSB. Fewer than 2 entries are free and unreserved. Each request in the pipeline holds its own entry and reserves a second
+   one for a possible victim until edge 7.
+#. Credits. The response queue, the memory command queue or the invalidation queue has no free slot. Each issued request
+   reserves one slot of each until edge 7 and returns those it does not use.
+#. Busy set. All four ways of its set are busy. Such a request cannot hit, because its line would then match a TSB entry,
+   and it has no victim.
+#. Reset, directory initialization or ``CONTROL.hold``.
+
+There are no bypasses. The same-set wait replaces forwarding of in-flight writes. At the response and memory command queues the
+pipeline has priority over TSB completions, because its latency is fixed.
+
+Throughput
+~~~~~~~~~~
+
+Interleaved traffic is one request a cycle on consecutive lines, so all banks in turn, with requests that need no snoops. It
+meets none of the waits for 6 to 10 banks. The same set recurs only after 256 lines, a bank recurs after ``NUM_BANKS`` cycles
+(never 1 or 5), and the TSB holds 13 entries at that rate (7 held from issue to the directory write and 6 reserved from issue
+to edge 7), well under the 30 that issue allows. The queues need 6 reserved slots and one or two occupied ones, so 8 slots
+are enough when every output is ready.
+
+A request that evicts a line with sharers holds about 13 entry-cycles and the victim's entry for the acknowledgment round trip
+``R`` as well, so under such traffic the rate is bounded by ``30 / (13 + R)`` requests a cycle, about 0.14 at ``R`` = 200.
+
+Protocol
+--------
+
+The request table, the crossings that the protocol allows and the acknowledgment rules are in the interface document. The
+message protocol and the pipeline were model-checked in Murphi before the protocol stage and the TSB were written. The models,
+their sizes and cuts, and what they settled are in "Kalij-DIR protocol models".
+
+Snoops to one socket always use the same channel (``snp0`` for even sockets, ``snp1`` for odd), so their order is kept.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - everything but the ring node
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - ring node and its side of the handshake
+
+- ``clk`` is the DDR5-7200 memory controller's rate at 1:4, so there is no crossing to the memory controller.
+- ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each passes a two-stage synchronizer in its own
+  domain. Logic flip-flops use synchronous reset, because ASAP7 scan flip-flops have none.
+- Every input channel has a ready, and the raw reset pin of its domain forces that ready low at once. It rises only after the
+  synchronized release and, for ``req_ready``, the directory initialization.
+- Registers live in the core domain. The ring node reaches them by a four-phase request and acknowledge handshake with held
+  data, so only one-bit signals pass synchronizers. The ring node also synchronizes the core's reset state, so that it can
+  answer during a core reset.
+- Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns.
+- Clock gates are instantiated through ``dir_clock_gate`` around ``ICGx1_ASAP7_75t_L``, with the test enable on ``scan_en``.
+  They gate the bank data registers, the TSB payload and queue entries, and the clocks of the SRAMs, which tick only in their
+  access cycles.
+- Full scan. Core and ring flip-flops are on separate chains (chains 0 to 19 on ``clk``, chain 20 on ``ring_clk``), so no chain
+  crosses a clock domain. A chain holds at most 700 flip-flops and never ends on a synchronizer's first stage. Scan ports stand
+  in the RTL with outputs tied low and are stitched after placement.
+
+Budgets
+-------
+
+- Period 1,111 ps, setup uncertainty 33 ps, hold uncertainty 8 ps, 5% OCV, and 10% derate on the SRAMs, which have only a
+  typical view.
+- SRAM read stage. 218 ps plus 10% leaves about 838 ps for the wire to the data register and its setup, so the data register
+  sits in the bank's channel beside its SRAMs.
+- The ECC and tag compare stage has a whole cycle after the data register. The same-line check (32 compares of 30 bits, then
+  the issue enable to every issue register bit) has a whole cycle and is placed at the ingress.
+- The SRAMs need about 50 ps of hold on every input at every corner. It comes from clock arrival inside the 80 ps skew window
+  and from hold buffers in the channels.
+- Port budgets. With 444 ps outside, a request input has 634 ps inside the block after setup uncertainty, and 522 ps after
+  the revised floorplan's 556 ps. Every port is registered next to its pins, and ``ready`` outputs come from registers.
+- SLVT is at most 25% of cells. Flip-flops and clock buffers are LVT.
+
+Revised floorplan
+-----------------
+
+The base design ships first and stays buildable. The revision is an ECO script on the base routed database, with no RTL change
+and the clock tree frozen. It moves the request input budget to 556 ps and the snoop output budget to 556 ps, and moves the
+memory command pins to the notch's north-facing edge, adding or moving at most 3% of standard cells. The base layout is made for
+it from the start. The memory command output registers sit at the inner corner of the L, the request input and snoop output
+paths keep at least 120 ps of slack in the base sign-off, and the rows near the north-facing edge keep room for new buffers.
