@@ -87,7 +87,7 @@ module dir_bank #(
   assign ram_lo_enable = address_valid || init_valid || (write_hit && !write_way[1]);
   assign ram_hi_enable = address_valid || init_valid || (write_hit && write_way[1]);
   assign ram_write_data = init_valid ? '0 : write_row;
-  assign ram_address = init_valid ? init_set : (write_hit ? write_set : address_set);
+  assign ram_address = init_valid ? init_set : (pending_valid[1] ? write_set : address_set);
 
   dir_sram_256x128 u_ram_lo (
     .clk        (clk),
@@ -327,23 +327,19 @@ module dir_bank #(
 
   // WRITE-BACK ROW
   logic write_slot;
-  logic [SYNDROME_W-1:0] new_check;
   code_t new_code;
   code_t write_partner;
   logic [ROW_W-1:0] merged_row;
 
-  assign write_hit = writeback.valid && (writeback.bank == BANK_W'(INDEX));
+  // The write-back of this bank's lookup arrives exactly when pending_valid[1] is set, so only its valid crosses
+  // the block in the write cycle; bank, way and set come from the bank's own registers.
+  assign write_hit = writeback.valid && pending_valid[1];
   assign write_slot = pending_slot[1];
   assign write_set = slot_set[write_slot];
   assign write_way = slot_way[write_slot];
   assign write_partner = slot_partner[write_slot];
 
-  dir_ecc_encode u_encode (
-    .data  (writeback.entry),
-    .check (new_check)
-  );
-
-  assign new_code = {new_check, writeback.entry};
+  assign new_code = {writeback.check, writeback.entry};
   assign merged_row = write_way[0] ? {new_code, write_partner} : {write_partner, new_code};
 
   // ERROR INJECTION
@@ -382,6 +378,7 @@ module dir_bank #(
     !(issue_match && address_valid));
 
   write_follows_lookup: assert property (@(posedge clk) disable iff (reset)
-    !write_hit || (pending_valid[1] && (writeback.way == write_way)));
+    !(writeback.valid && (writeback.bank == BANK_W'(INDEX)))
+    || (pending_valid[1] && (writeback.way == write_way)));
 
 endmodule

@@ -179,6 +179,7 @@ package dir_pkg;
     logic valid;
     logic [BANK_W-1:0] bank;
     logic [1:0] way;
+    logic [SYNDROME_W-1:0] check;
     way_t entry;
   } writeback_bus_t;
 

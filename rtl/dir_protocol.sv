@@ -362,14 +362,28 @@ module dir_protocol (
   end
 
   // An entry that becomes Invalid is written as all zero, which carries correct check bits.
+  // The check bits are encoded here, so the bank's write cycle holds only the wire back and the row merge.
+  dir_pkg::way_t next_entry;
+  logic [dir_pkg::SYNDROME_W-1:0] next_check;
+
+  always_comb begin
+    if (next_state == dir_pkg::STATE_I) begin
+      next_entry = '0;
+    end else begin
+      next_entry = '{sharers: next_sharers, state: next_state, tag: request.line[dir_pkg::LINE_W-1:dir_pkg::SET_W]};
+    end
+  end
+
+  dir_ecc_encode u_encode (
+    .data  (next_entry),
+    .check (next_check)
+  );
+
   always_ff @(posedge clk) begin
     writeback.bank <= request.bank;
     writeback.way <= result_q.way;
-    if (next_state == dir_pkg::STATE_I) begin
-      writeback.entry <= '0;
-    end else begin
-      writeback.entry <= '{sharers: next_sharers, state: next_state, tag: request.line[dir_pkg::LINE_W-1:dir_pkg::SET_W]};
-    end
+    writeback.check <= next_check;
+    writeback.entry <= next_entry;
   end
 
   // EVENTS

@@ -1,6 +1,6 @@
 // Kalij-DIR coherence directory slice.
 module kalij_dir #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 7
 ) (
   input  logic clk,
   input  logic rst_n,
