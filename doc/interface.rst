@@ -644,8 +644,8 @@ Core reset (``rst_n`` low):
 
 Ring reset (``ring_rst_n`` low):
 
-- ``ring_in_ready`` falls at once and stays low until the synchronized ring reset has been released. ``ring_out_valid``
-  falls within three ``ring_clk`` cycles.
+- ``ring_in_ready`` and ``ring_out_valid`` fall at once and stay low until the synchronized ring reset has been released.
+  A packet that was offered on ``ring_out`` and not taken before the reset is lost.
 - The ring node and its side of the register handshake are reset, and a ring request in progress is lost. The core keeps
   running, and registers keep their values.
 

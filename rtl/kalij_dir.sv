@@ -481,6 +481,7 @@ module kalij_dir #(
 
   // RING NODE
   logic ring_in_ready_q;
+  logic ring_out_valid_q;
 
   dir_ring_node u_ring (
     .ring_clk(ring_clk),
@@ -488,7 +489,7 @@ module kalij_dir #(
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_in_ready_q(ring_in_ready_q),
-    .ring_out_valid(ring_out_valid),
+    .ring_out_valid(ring_out_valid_q),
     .ring_out_data(ring_out_data),
     .ring_out_ready(ring_out_ready),
     .hs_request(hs_request),
@@ -502,6 +503,10 @@ module kalij_dir #(
   );
 
   assign ring_in_ready = ring_in_ready_q & ring_rst_n;
+
+  // The node can take a packet internally in the cycles before its synchronized reset, and a forwarded packet
+  // would leave two cycles later. The raw pin holds the output off until the synchronized reset has cleared it.
+  assign ring_out_valid = ring_out_valid_q & ring_rst_n;
   assign scan_out = '0;
 
 endmodule
