@@ -282,6 +282,18 @@ first writes any dirty data of the line to memory, and acknowledges only after t
 has sent WbDirty for the line and not yet received WbAck answers the snoop from its writeback buffer in the same way. A
 back-invalidation carries the socket, tag, vnet and qos of the request whose miss evicted the line.
 
+Responses and snoops travel on different networks, so a snoop sent for a later request can reach a socket before the
+socket's own grant. The sockets keep these rules, without which two holders or a stale read result:
+
+- A socket that has sent RdShared or RdExcl for a line, and has not yet received both the grant and the data, holds every
+  snoop for that line until both have arrived, and answers it from the state that the grant gives.
+- A socket that has sent Upgrade answers SnpInv or SnpBackInv at once while it still holds its shared copy, and drops the
+  copy. It holds SnpDown, and any snoop that arrives after its copy was dropped, until its response has arrived.
+- A GntUpgrade for a copy that was dropped grants nothing, and the socket sends a new request for the line.
+
+A snoop held this way was sent after the directory served the socket's own request, so the response is already on its way
+and the wait always ends.
+
 Acknowledgment (``ack0_data``, ``ack1_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -417,6 +429,12 @@ once and the response and memory command at completion.
      - WbAck
      - Write
    * - WbDirty
+     - Shared, r in S
+     - S - r (Invalid if empty)
+     - none
+     - WbAck
+     - none
+   * - WbDirty
      - any other
      - unchanged
      - none
@@ -446,6 +464,8 @@ Notes on the table:
 - The "any other" rows are the crossings that the protocol allows. A WbDirty or EvictClean from a socket that the directory no
   longer lists crossed a snoop that the socket has already answered, so the directory only acknowledges it. An Upgrade from a
   socket that is no longer a sharer crossed an invalidation, so it is served as a read for ownership.
+- A WbDirty from a sharer of a Shared line crossed a SnpDown, which the socket answered from its writeback buffer, so memory
+  already holds the data and only the sharer bit is cleared.
 - A line becomes Invalid by WbDirty, by EvictClean of its last holder, or by eviction. Its way is then free.
 - RdShared of a line that the requester owns, and RdExcl from a current sharer or owner, follow the table with ``others``
   leaving the requester out. Sockets are expected not to send them.
@@ -493,8 +513,9 @@ completion has been queued. An eviction holds one from its directory write until
 field names the entry, and an acknowledgment decrements that entry's counter.
 
 - Two acknowledgments in one cycle to one entry are both counted.
-- An acknowledgment for an entry that is not waiting for acknowledgments (free, or still in the pipeline), or whose line
-  bits differ from the entry's, is dropped and logged as a protocol error. Nothing else changes.
+- An acknowledgment for an entry that is not waiting for acknowledgments (free, still in the pipeline, or with its counter
+  at zero and its completion waiting for queue room), or whose line bits differ from the entry's, is dropped and logged as a
+  protocol error. Nothing else changes.
 - Where two acknowledgments in one cycle would take a counter below zero, the one on ``ack0`` is counted and the one on
   ``ack1`` is dropped and logged.
 - When an entry's counter reaches zero, its completion (response, and memory command where the table has one) is queued as

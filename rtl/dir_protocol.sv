@@ -218,16 +218,14 @@ module dir_protocol (
           memory_read = ~(shared & holds);
         end
       end
-      dir_pkg::OP_WB_DIRTY: begin
-        reply = dir_pkg::RSP_WB_ACK;
-        write = owner;
-        memory_write = owner;
-      end
-      dir_pkg::OP_EVICT_CLEAN: begin
-        reply = dir_pkg::RSP_EVICT_ACK;
+      // A WbDirty from a sharer crossed a SnpDown that the socket answered from its writeback buffer, so memory
+      // already holds the data and only the sharer bit goes.
+      dir_pkg::OP_WB_DIRTY, dir_pkg::OP_EVICT_CLEAN: begin
+        reply = (request.opcode == dir_pkg::OP_WB_DIRTY) ? dir_pkg::RSP_WB_ACK : dir_pkg::RSP_EVICT_ACK;
         next_state = (others != '0) ? dir_pkg::STATE_S : dir_pkg::STATE_I;
         next_sharers = others;
         write = holds;
+        memory_write = owner & (request.opcode == dir_pkg::OP_WB_DIRTY);
       end
       default: begin
       end
