@@ -23,24 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kalij_dir_tb",
-    "files": ["model/kalij_dir_ref.sv", "tb/kalij_dir_tb.sv"],
+    "files": [
+      "model/kalij_dir_ref.sv",
+      "tb/kalij_dir_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=ecc",
+      "+test=ecc_sweep",
+      "+test=evict",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=acks",
+      "+test=backpressure +seed=3",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/kalij_dir_ref.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kalij_dir_func.sdc"]},
-  "goal": {"figure": "bench_requests_per_kilocycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Architecture of the Massively Parallel Computer JUMP-1"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kalij_dir_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_kilocycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Architecture of the Massively Parallel Computer JUMP-1"
+    ]
+  }
 }

@@ -285,10 +285,11 @@ back-invalidation carries the socket, tag, vnet and qos of the request whose mis
 Responses and snoops travel on different networks, so a snoop sent for a later request can reach a socket before the
 socket's own grant. The sockets keep these rules, without which two holders or a stale read result:
 
-- A socket that has sent RdShared or RdExcl for a line, and has not yet received both the grant and the data, holds every
-  snoop for that line until both have arrived, and answers it from the state that the grant gives.
-- A socket that has sent Upgrade answers SnpInv or SnpBackInv at once while it still holds its shared copy, and drops the
-  copy. It holds SnpDown, and any snoop that arrives after its copy was dropped, until its response has arrived.
+- A socket that holds no copy of a line, and has sent RdShared or RdExcl for it and not yet received both the grant and the
+  data, holds every snoop for that line until both have arrived, and answers it from the state that the grant gives.
+- A socket that still holds a shared copy while its Upgrade or RdExcl is outstanding answers SnpInv or SnpBackInv at once
+  and drops the copy. It holds SnpDown, and any snoop that arrives after its copy was dropped, until its response has
+  arrived.
 - A GntUpgrade for a copy that was dropped grants nothing, and the socket sends a new request for the line.
 
 A snoop held this way was sent after the directory served the socket's own request, so the response is already on its way

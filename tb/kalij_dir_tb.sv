@@ -1,0 +1,1754 @@
+`timescale 1ns/1ps
+module kalij_dir_tb;
+  import kalij_dir_ref::*;
+
+  // CLOCKS AND RESETS
+  real period_ns = 1.111;
+  bit clk;
+  bit ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  // DUT PORTS
+  logic req_valid;
+  logic [111:0] req_data;
+  logic req_ready;
+  logic rsp_valid;
+  logic [79:0] rsp_data;
+  logic rsp_ready;
+  logic mem_cmd_valid;
+  logic [63:0] mem_cmd_data;
+  logic mem_cmd_ready;
+  logic snp0_valid;
+  logic [71:0] snp0_data;
+  logic snp0_ready;
+  logic snp1_valid;
+  logic [71:0] snp1_data;
+  logic snp1_ready;
+  logic ack0_valid;
+  logic [23:0] ack0_data;
+  logic ack0_ready;
+  logic ack1_valid;
+  logic [23:0] ack1_data;
+  logic ack1_ready;
+  logic ring_in_valid;
+  logic [47:0] ring_in_data;
+  logic ring_in_ready;
+  logic ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic ring_out_ready;
+  logic scan_en;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
+
+  kalij_dir dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .req_valid(req_valid),
+    .req_data(req_data),
+    .req_ready(req_ready),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_ready(rsp_ready),
+    .mem_cmd_valid(mem_cmd_valid),
+    .mem_cmd_data(mem_cmd_data),
+    .mem_cmd_ready(mem_cmd_ready),
+    .snp0_valid(snp0_valid),
+    .snp0_data(snp0_data),
+    .snp0_ready(snp0_ready),
+    .snp1_valid(snp1_valid),
+    .snp1_data(snp1_data),
+    .snp1_ready(snp1_ready),
+    .ack0_valid(ack0_valid),
+    .ack0_data(ack0_data),
+    .ack0_ready(ack0_ready),
+    .ack1_valid(ack1_valid),
+    .ack1_data(ack1_data),
+    .ack1_ready(ack1_ready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_in_ready(ring_in_ready),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_ready(ring_out_ready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN CONTROL
+  string test_name = "workload";
+  bit trace = $test$plusargs("trace");
+  int seed = 1;
+  longint cycle_limit = 400000;
+  int checks;
+  int errors;
+  reference_model model;
+  int banks;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void expect_equal(longint seen, longint expected, string what);
+    checks++;
+    if (seen != expected) fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, expected, seen));
+  endfunction
+
+  int count_opcode[16];
+  int count_status[16];
+  int count_snoop_kind[4];
+  int count_evictions;
+  int count_proto;
+  int count_deferred;
+  int count_waits;
+
+  task automatic finish_run();
+    $display("requests %0d: GntShared %0d GntExcl %0d GntUpgrade %0d WbAck %0d EvictAck %0d Nack %0d", accepted,
+             count_opcode[0], count_opcode[1], count_opcode[2], count_opcode[3], count_opcode[4], count_opcode[5]);
+    $display("status bits: check %0d format %0d no way %0d directory error %0d", count_status[0], count_status[1],
+             count_status[2], count_status[3]);
+    $display("snoops: SnpInv %0d SnpDown %0d SnpBackInv %0d, evictions %0d, completions %0d, dropped acks %0d",
+             count_snoop_kind[0], count_snoop_kind[1], count_snoop_kind[2], count_evictions, count_deferred, count_proto);
+    $display("requests that waited for a held line %0d", count_waits);
+    $display("CHECKS %0d ERRORS %0d", checks, errors);
+    if (errors == 0 && checks > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // CLOCK GENERATION
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #5.0 ring_clk = ~ring_clk;
+
+  initial begin
+    #2ms;
+    fail("watchdog: simulated time ran out");
+    finish_run();
+  end
+
+  // CORE-SIDE STATE
+  longint cycle;
+  longint accepted;
+  longint accept_cycles[$];
+  int tag_counter;
+  dir_transaction by_tag[int];
+  dir_transaction outstanding[$];
+  dir_transaction hold_of_line[bit [29:0]];
+  bit [111:0] req_queue[$];
+  bit random_traffic;
+  int malformed_percent = 0;
+  bit [29:0] line_pool[$];
+  int socket_pool[$];
+  int responses_seen;
+  longint reset_fall_cycle = -1;
+  bit core_reset_window;
+  bit req_fired_last_edge;
+  bit ring_fired_last_edge;
+  bit tags_before_reset[int];
+  longint first_req_ready_cycle = -1;
+  longint first_ack_ready_cycle = -1;
+  longint first_req_accept_cycle = -1;
+  longint first_ack_accept_cycle = -1;
+  longint reset_release_cycle = -1;
+
+  // TSB entries as seen from the snoops
+  bit entry_active[32];
+  int entry_count[32];
+  bit [29:0] entry_line[32];
+  dir_transaction entry_owner[32];
+
+  // SOCKET MODELS
+  localparam longint NOT_ACCEPTED = 64'h7FFF_FFFF_FFFF_FFFF;
+  typedef struct {
+    longint due;
+    bit [23:0] data;
+    int channel;
+    longint key;
+    bit [1:0] kind;
+    bit effect;
+    int epoch;
+  } ack_plan_t;
+  typedef struct {
+    longint key;
+    bit [71:0] snoop;
+  } deferred_snoop_t;
+
+  bit [1:0] holding[longint];
+  int grant_epoch[longint];
+  longint pending_seq[longint];
+  ack_plan_t ack_current[2];
+  deferred_snoop_t deferred[$];
+  ack_plan_t ack_plan[$];
+  ack_plan_t held_acks[$];
+  bit socket_hold[32];
+  int ack_latency_min = 4;
+  int ack_latency_max = 4;
+  int ack_channel_mode;
+
+  // READY CONTROL: rsp, mem_cmd, snp0, snp1, ring_out
+  int ready_percent[5] = '{100, 100, 100, 100, 100};
+  bit ready_force_low[5];
+
+  function automatic longint socket_key(int socket, bit [29:0] line);
+    return (longint'(socket) << 30) | longint'(line);
+  endfunction
+
+  function automatic bit [1:0] held_state(int socket, bit [29:0] line);
+    longint key = socket_key(socket, line);
+    return holding.exists(key) ? holding[key] : 2'd0;
+  endfunction
+
+  function automatic void set_held(int socket, bit [29:0] line, bit [1:0] value);
+    longint key = socket_key(socket, line);
+    if (value == 0) begin
+      if (holding.exists(key)) holding.delete(key);
+    end else holding[key] = value;
+  endfunction
+
+  function automatic int next_tag();
+    for (int i = 0; i < 4096; i++) begin
+      tag_counter = (tag_counter + 1) & 12'hFFF;
+      if (!by_tag.exists(tag_counter)) return tag_counter;
+    end
+    return tag_counter;
+  endfunction
+
+  function automatic bit [111:0] make_request(bit [3:0] opcode, int socket, bit [29:0] line);
+    request_t q = '0;
+    q.opcode = opcode;
+    q.socket = 5'(socket);
+    q.tag = 12'(next_tag());
+    q.line = line;
+    q.vnet = 2'($urandom);
+    q.qos = 3'($urandom);
+    q.buffer = 8'($urandom);
+    q.requester_context = 12'($urandom);
+    return seal_request(q);
+  endfunction
+
+  // ACK SCHEDULING
+  function automatic void schedule_ack(bit [71:0] raw);
+    snoop_t s = raw;
+    ack_t a;
+    ack_plan_t plan;
+    a.entry = s.entry;
+    a.socket = s.target;
+    a.line = s.line[13:0];
+    plan.data = a;
+    plan.key = socket_key(s.target, s.line);
+    plan.kind = s.kind;
+    plan.effect = 1'b1;
+    plan.epoch = grant_epoch.exists(plan.key) ? grant_epoch[plan.key] : 0;
+    plan.due = cycle + ack_latency_min + (ack_latency_max > ack_latency_min ?
+               longint'($urandom_range(ack_latency_max - ack_latency_min)) : 0);
+    case (ack_channel_mode)
+      0: plan.channel = s.target[0];
+      1: plan.channel = $urandom_range(1);
+      2: plan.channel = 1;
+      default: plan.channel = 0;
+    endcase
+    if (socket_hold[s.target]) held_acks.push_back(plan);
+    else ack_plan.push_back(plan);
+  endfunction
+
+  function automatic void apply_snoop(bit [71:0] raw);
+    schedule_ack(raw);
+  endfunction
+
+  // The copy goes when the ack is sent, unless a newer grant for the line has arrived since
+  function automatic void ack_sent(ack_plan_t plan);
+    int epoch = grant_epoch.exists(plan.key) ? grant_epoch[plan.key] : 0;
+    if (!plan.effect || epoch != plan.epoch) return;
+    if (plan.kind == SNP_DOWN) begin
+      if (holding.exists(plan.key) && holding[plan.key] == 2) holding[plan.key] = 1;
+    end else if (holding.exists(plan.key)) holding.delete(plan.key);
+  endfunction
+
+  // A snoop that was generated after this socket's own pending request on the line is held until that
+  // request's response arrives, because the response can still be queued behind back-pressure.
+  function automatic void socket_snoop(bit [71:0] raw, dir_transaction cause);
+    snoop_t s = raw;
+    longint key = socket_key(s.target, s.line);
+    if (pending_seq.exists(key) && pending_seq[key] < cause.seq) begin
+      deferred_snoop_t d;
+      d.key = key;
+      d.snoop = raw;
+      deferred.push_back(d);
+    end else apply_snoop(raw);
+  endfunction
+
+  function automatic void socket_response(dir_transaction t);
+    int r = t.request.socket;
+    bit [29:0] line = t.request.line;
+    bit [3:0] opcode = t.response[3:0];
+    longint key = socket_key(r, line);
+    int conflicts = 0;
+    foreach (socket_pool[i]) begin
+      int s = socket_pool[i];
+      bit [1:0] other = held_state(s, line);
+      if (s == r) continue;
+      if (opcode == GNT_SHARED && other == 2) conflicts++;
+      if ((opcode == GNT_EXCL || opcode == GNT_UPGRADE) && other != 0) conflicts++;
+    end
+    checks++;
+    if (conflicts != 0)
+      fail($sformatf("grant %0d of line 0x%0h to socket %0d while %0d other sockets hold a conflicting copy",
+                     opcode, line, r, conflicts));
+    if (opcode <= GNT_UPGRADE) grant_epoch[key] = (grant_epoch.exists(key) ? grant_epoch[key] : 0) + 1;
+    case (opcode)
+      GNT_SHARED: set_held(r, line, 1);
+      GNT_EXCL: set_held(r, line, 2);
+      GNT_UPGRADE: begin
+        checks++;
+        if (held_state(r, line) == 0) fail($sformatf("GntUpgrade of line 0x%0h to socket %0d that holds no copy", line, r));
+        set_held(r, line, 2);
+      end
+      default: ;
+    endcase
+    if (pending_seq.exists(key) && pending_seq[key] == t.seq) begin
+      pending_seq.delete(key);
+      for (int i = 0; i < deferred.size(); i++) begin
+        if (deferred[i].key == key) begin
+          apply_snoop(deferred[i].snoop);
+          deferred.delete(i);
+          i--;
+        end
+      end
+    end
+  endfunction
+
+  // REQUEST ACCEPTANCE
+  function automatic void accept_request(bit [111:0] raw);
+    request_t q = raw;
+    dir_transaction t = model.process(raw, accepted, cycle);
+    longint key = socket_key(q.socket, q.line);
+    accepted++;
+    accept_cycles.push_back(cycle);
+    if (trace) $display("%0d accept seq %0d op %0d socket %0d tag 0x%0h line 0x%0h bank %0d way %0d victim 0x%0h snoops %0d",
+                        cycle, t.seq, q.opcode, q.socket, q.tag, q.line, t.bank, t.way, t.evicts ? t.victim_line : 0,
+                        t.snoops.size());
+    if (t.unpredictable) fail($sformatf("stimulus sent line 0x%0h into a set with four busy ways", q.line));
+    checks++;
+    if (by_tag.exists(q.tag)) fail($sformatf("bench reused tag 0x%0h", q.tag));
+    by_tag[q.tag] = t;
+    outstanding.push_back(t);
+    if (hold_of_line.exists(q.line) && !hold_of_line[q.line].acks_done()) begin
+      t.depends_on = hold_of_line[q.line];
+      count_waits++;
+    end
+    if (t.deferred) hold_of_line[q.line] = t;
+    if (t.evicts) hold_of_line[t.victim_line] = t;
+    pending_seq[key] = t.seq;
+    if (!t.nack && (q.opcode == WB_DIRTY || q.opcode == EVICT_CLEAN)) set_held(q.socket, q.line, 0);
+  endfunction
+
+  // ORDERING CHECKS
+  function automatic void check_dependency(dir_transaction t, string what);
+    checks++;
+    if (t.depends_on != null && !t.depends_on.acks_done())
+      fail($sformatf("%s of tag 0x%0h left while line 0x%0h was still held for acknowledgments", what,
+                     t.request.tag, t.request.line));
+  endfunction
+
+  function automatic void retire(dir_transaction t);
+    if (t.finished() && by_tag.exists(t.request.tag) && by_tag[t.request.tag] == t) by_tag.delete(t.request.tag);
+  endfunction
+
+  function automatic void observe_response(bit [79:0] raw);
+    response_t r = raw;
+    dir_transaction t;
+    responses_seen++;
+    if (trace) $display("%0d rsp 0x%020h", cycle, raw);
+    checks++;
+    if (!by_tag.exists(r.tag)) begin
+      fail($sformatf("response 0x%0h with no request outstanding", raw));
+      return;
+    end
+    t = by_tag[r.tag];
+    if (t.response_seen) begin
+      fail($sformatf("second response for tag 0x%0h: 0x%0h", r.tag, raw));
+      return;
+    end
+    checks++;
+    if (raw != t.response)
+      fail($sformatf("response for tag 0x%0h line 0x%0h: expected 0x%020h, seen 0x%020h", r.tag, t.request.line,
+                     t.response, raw));
+    foreach (outstanding[i]) begin
+      dir_transaction u = outstanding[i];
+      if (u.seq >= t.seq) break;
+      if (u.response_seen) continue;
+      if (!t.deferred && !u.deferred)
+        fail($sformatf("response for tag 0x%0h overtook the earlier response for tag 0x%0h", r.tag, u.request.tag));
+      else if (u.request.line == t.request.line)
+        fail($sformatf("response for line 0x%0h tag 0x%0h overtook the earlier one for tag 0x%0h", t.request.line,
+                       r.tag, u.request.tag));
+    end
+    if (t.deferred) begin
+      checks++;
+      if (!t.acks_done()) fail($sformatf("completion for tag 0x%0h before its last acknowledgment", r.tag));
+      model.complete(t.seq);
+    end
+    check_dependency(t, "response");
+    t.response_seen = 1'b1;
+    count_opcode[r.opcode]++;
+    for (int b = 0; b < 4; b++) count_status[b] += r.status[b];
+    count_deferred += t.deferred;
+    socket_response(t);
+    retire(t);
+  endfunction
+
+  function automatic void observe_mem(bit [63:0] raw);
+    mem_command_t m = raw;
+    dir_transaction t;
+    if (trace) $display("%0d mem 0x%016h", cycle, raw);
+    checks++;
+    if (!by_tag.exists(m.tag) || !by_tag[m.tag].has_mem || by_tag[m.tag].mem_seen) begin
+      fail($sformatf("memory command 0x%0h not expected", raw));
+      return;
+    end
+    t = by_tag[m.tag];
+    checks++;
+    if (raw != t.mem_command)
+      fail($sformatf("memory command for tag 0x%0h: expected 0x%016h, seen 0x%016h", m.tag, t.mem_command, raw));
+    foreach (outstanding[i]) begin
+      dir_transaction u = outstanding[i];
+      if (u.seq >= t.seq) break;
+      if (!u.has_mem || u.mem_seen) continue;
+      if ((!t.deferred && !u.deferred) || u.request.line == t.request.line)
+        fail($sformatf("memory command for tag 0x%0h overtook the earlier one for tag 0x%0h", m.tag, u.request.tag));
+    end
+    if (t.deferred) begin
+      checks++;
+      if (!t.acks_done()) fail($sformatf("memory command for tag 0x%0h before its last acknowledgment", m.tag));
+    end
+    check_dependency(t, "memory command");
+    t.mem_seen = 1'b1;
+    retire(t);
+  endfunction
+
+  function automatic void observe_snoop(bit [71:0] raw, int channel);
+    snoop_t s = raw;
+    snoop_t expected;
+    dir_transaction t;
+    int index = -1;
+    if (trace) $display("%0d snp%0d 0x%018h", cycle, channel, raw);
+    checks++;
+    if (s.target[0] != channel[0]) fail($sformatf("snoop to socket %0d on snp%0d", s.target, channel));
+    if (!by_tag.exists(s.tag)) begin
+      fail($sformatf("snoop 0x%0h with no request outstanding", raw));
+      return;
+    end
+    t = by_tag[s.tag];
+    foreach (t.snoops[i]) begin
+      snoop_t candidate = t.snoops[i];
+      if (candidate.target == s.target && !t.targets_seen[s.target]) index = i;
+    end
+    if (index < 0) begin
+      fail($sformatf("snoop 0x%0h for tag 0x%0h not expected", raw, s.tag));
+      return;
+    end
+    expected = t.snoops[index];
+    expected.entry = s.entry;
+    expected = seal_snoop(expected);
+    checks++;
+    if (raw != expected) fail($sformatf("snoop for tag 0x%0h: expected 0x%018h, seen 0x%018h", s.tag, expected, raw));
+    checks++;
+    if (t.entry < 0) begin
+      if (entry_active[s.entry]) fail($sformatf("snoop for tag 0x%0h uses entry %0d, which is still waiting for tag 0x%0h",
+                                                s.tag, s.entry, entry_owner[s.entry].request.tag));
+      t.entry = s.entry;
+      entry_active[s.entry] = 1'b1;
+      entry_count[s.entry] = t.snoops.size();
+      entry_line[s.entry] = s.line;
+      entry_owner[s.entry] = t;
+    end else if (t.entry != s.entry) fail($sformatf("snoops of tag 0x%0h carry entries %0d and %0d", s.tag, t.entry, s.entry));
+    foreach (outstanding[i]) begin
+      dir_transaction u = outstanding[i];
+      if (u.seq >= t.seq) break;
+      if (u.snoop_targets[s.target] && !u.targets_seen[s.target])
+        fail($sformatf("snoop to socket %0d for tag 0x%0h overtook the earlier one for tag 0x%0h", s.target, s.tag,
+                       u.request.tag));
+    end
+    for (int y = channel; y < s.target; y += 2)
+      if (t.snoop_targets[y] && !t.targets_seen[y])
+        fail($sformatf("snoop of tag 0x%0h to socket %0d left before the one to socket %0d", s.tag, s.target, y));
+    check_dependency(t, "snoop");
+    t.targets_seen[s.target] = 1'b1;
+    t.snoops_seen++;
+    count_snoop_kind[s.kind]++;
+    if (t.snoops_seen == 1 && t.evicts) count_evictions++;
+    socket_snoop(raw, t);
+    retire(t);
+  endfunction
+
+  // ACK DELIVERY: ack0 is counted first, so ack1 is the one dropped below zero
+  function automatic int deliver_ack(bit [23:0] raw, int freed_this_cycle);
+    ack_t a = raw;
+    int e = a.entry;
+    if (trace) $display("%0d ack entry %0d socket %0d line 0x%0h", cycle, a.entry, a.socket, a.line);
+    if (!entry_active[e] || a.line != entry_line[e][13:0] || e == freed_this_cycle) count_proto++;
+    if (e == freed_this_cycle && a.line == entry_line[e][13:0]) begin
+      model.proto_event(e, a.socket, 2);
+      return -1;
+    end
+    if (!entry_active[e]) begin
+      model.proto_event(e, a.socket, 0);
+      return -1;
+    end
+    if (a.line != entry_line[e][13:0]) begin
+      model.proto_event(e, a.socket, 1);
+      return -1;
+    end
+    entry_count[e]--;
+    entry_owner[e].acks_delivered++;
+    if (entry_count[e] == 0) begin
+      entry_active[e] = 1'b0;
+      retire(entry_owner[e]);
+      return e;
+    end
+    return -1;
+  endfunction
+
+  function automatic void clear_core_scoreboard();
+    by_tag.delete();
+    outstanding.delete();
+    hold_of_line.delete();
+    holding.delete();
+    pending_seq.delete();
+    deferred.delete();
+    ack_plan.delete();
+    held_acks.delete();
+    grant_epoch.delete();
+    for (int e = 0; e < 32; e++) entry_active[e] = 1'b0;
+    model.core_reset();
+  endfunction
+
+  function automatic bit core_idle();
+    foreach (outstanding[i]) if (!outstanding[i].finished()) return 1'b0;
+    return req_queue.size() == 0 && !req_valid && ack_plan.size() == 0 && held_acks.size() == 0 && !ack0_valid &&
+           !ack1_valid && deferred.size() == 0;
+  endfunction
+
+  // RANDOM STIMULUS
+  // Sockets send Upgrade only for a copy they hold. After a WbDirty crosses a SnpDown the directory still
+  // lists the writer as a sharer, and an Upgrade from it would then be granted without data.
+
+  // A miss that needs a victim is not sent into a set with a busy way until the owner's completion is
+  // seen, so that the victim choice never depends on when the design frees an entry.
+  function automatic bit random_request(output bit [111:0] raw);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int socket = socket_pool[$urandom_range(socket_pool.size() - 1)];
+      bit [29:0] line = line_pool[$urandom_range(line_pool.size() - 1)];
+      longint key = socket_key(socket, line);
+      bit [1:0] now_held = held_state(socket, line);
+      int pick = $urandom_range(99);
+      bit [3:0] opcode;
+      request_t q;
+      if (pending_seq.exists(key)) continue;
+      case (now_held)
+        2'd0: opcode = (pick < 55) ? RD_SHARED : RD_EXCL;
+        2'd1: opcode = (pick < 35) ? UPGRADE : (pick < 75) ? EVICT_CLEAN : (pick < 90) ? RD_SHARED : RD_EXCL;
+        default: opcode = (pick < 55) ? WB_DIRTY : (pick < 85) ? EVICT_CLEAN : (pick < 93) ? RD_SHARED : UPGRADE;
+      endcase
+      if (opcode <= UPGRADE && model.set_busy(line) && model.needs_victim(line)) continue;
+      raw = make_request(opcode, socket, line);
+      if ($urandom_range(99) < malformed_percent) begin
+        q = raw;
+        case ($urandom_range(3))
+          0: q.check = q.check ^ (8'b1 << $urandom_range(7));
+          1: q.requester_context = q.requester_context ^ (12'b1 << $urandom_range(11));
+          2: begin
+            q.opcode = 4'($urandom_range(15, 5));
+            q = seal_request(q);
+          end
+          default: begin
+            q.reserved = q.reserved | (28'b1 << $urandom_range(27));
+            q = seal_request(q);
+            if ($urandom_range(1) == 1) q.check ^= 8'h10;
+          end
+        endcase
+        raw = q;
+      end
+      pending_seq[key] = NOT_ACCEPTED;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit ready_draw(int channel);
+    if (ready_force_low[channel]) return 1'b0;
+    if (ready_percent[channel] >= 100) return 1'b1;
+    return $urandom_range(99) < ready_percent[channel];
+  endfunction
+
+  // First due acknowledgment that may use this channel
+  function automatic bit next_ack(int channel);
+    foreach (ack_plan[i]) begin
+      if (ack_plan[i].due <= cycle && ack_plan[i].channel != 1 - channel) begin
+        ack_current[channel] = ack_plan[i];
+        ack_plan.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The check field sits right above the bits it covers
+  function automatic void check_lanes(bit valid, bit [127:0] data, int width, int lanes, string name);
+    bit [7:0] check_field;
+    if (!valid) return;
+    checks++;
+    check_field = 8'(data >> width) & 8'((1 << lanes) - 1);
+    if (check_field != lane_parity(data, width, lanes)) fail($sformatf("%s lane parity wrong: 0x%0h", name, data));
+  endfunction
+
+  // CORE CYCLE: sample every handshake, then drive the next cycle
+  bit [79:0] last_rsp;
+  bit [63:0] last_mem;
+  bit [71:0] last_snp0;
+  bit [71:0] last_snp1;
+  bit last_rsp_stall;
+  bit last_mem_stall;
+  bit last_snp0_stall;
+  bit last_snp1_stall;
+
+  function automatic void check_held(bit stalled, bit valid_now, bit [127:0] data_now, bit [127:0] data_then, string name);
+    if (!stalled || core_reset_window || !rst_n) return;
+    checks++;
+    if (!valid_now || data_now != data_then) fail($sformatf("%s dropped or changed a message before its transfer", name));
+  endfunction
+
+  always @(posedge clk) begin
+    bit req_fire;
+    bit ack0_fire;
+    bit ack1_fire;
+    bit [23:0] ack0_now;
+    bit [23:0] ack1_now;
+    int freed;
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail("watchdog: the run did not finish in time");
+      finish_run();
+    end
+
+    // RESET WINDOW
+    if (core_reset_window && cycle - reset_fall_cycle >= 4) begin
+      core_reset_window = 1'b0;
+      tags_before_reset.delete();
+    end
+    if (!rst_n) begin
+      checks++;
+      if (req_ready || ack0_ready || ack1_ready) fail("a core input is ready during core reset");
+      if (!core_reset_window) begin
+        checks++;
+        if (rsp_valid || mem_cmd_valid || snp0_valid || snp1_valid) fail("a core output is still valid three cycles after rst_n fell");
+      end
+    end
+    if (rst_n && req_ready && first_req_ready_cycle < 0) first_req_ready_cycle = cycle;
+    checks++;
+    if (scan_out !== '0) fail($sformatf("scan_out is 0x%0h in functional operation", scan_out));
+    if (rst_n && reset_release_cycle >= 0 && cycle - reset_release_cycle > 4) begin
+      checks++;
+      if (ack0_ready !== 1'b1 || ack1_ready !== 1'b1) fail("an ack ready is low outside core reset");
+    end
+    if (rst_n && ack0_ready && first_ack_ready_cycle < 0) first_ack_ready_cycle = cycle;
+
+    // OUTPUTS
+    check_held(last_rsp_stall, rsp_valid, rsp_data, last_rsp, "rsp");
+    check_held(last_mem_stall, mem_cmd_valid, mem_cmd_data, last_mem, "mem_cmd");
+    check_held(last_snp0_stall, snp0_valid, snp0_data, last_snp0, "snp0");
+    check_held(last_snp1_stall, snp1_valid, snp1_data, last_snp1, "snp1");
+    check_lanes(rsp_valid, rsp_data, 72, 8, "rsp");
+    check_lanes(mem_cmd_valid, mem_cmd_data, 57, 7, "mem_cmd");
+    check_lanes(snp0_valid, snp0_data, 64, 8, "snp0");
+    check_lanes(snp1_valid, snp1_data, 64, 8, "snp1");
+    if (core_reset_window) begin
+      checks++;
+      if (rsp_valid && rsp_ready && !tags_before_reset.exists(rsp_data[20:9]))
+        fail($sformatf("response 0x%0h left during core reset for no request", rsp_data));
+      if (mem_cmd_valid && mem_cmd_ready && !tags_before_reset.exists(mem_cmd_data[48:37]))
+        fail($sformatf("memory command 0x%0h left during core reset for no request", mem_cmd_data));
+      if (snp0_valid && snp0_ready && !tags_before_reset.exists(snp0_data[58:47]))
+        fail($sformatf("snoop 0x%0h left during core reset for no request", snp0_data));
+      if (snp1_valid && snp1_ready && !tags_before_reset.exists(snp1_data[58:47]))
+        fail($sformatf("snoop 0x%0h left during core reset for no request", snp1_data));
+    end
+    if (!core_reset_window && rst_n !== 1'b0) begin
+      if (rsp_valid && rsp_ready) observe_response(rsp_data);
+      if (mem_cmd_valid && mem_cmd_ready) observe_mem(mem_cmd_data);
+      if (snp0_valid && snp0_ready) observe_snoop(snp0_data, 0);
+      if (snp1_valid && snp1_ready) observe_snoop(snp1_data, 1);
+    end
+    last_rsp_stall = rsp_valid && !rsp_ready;
+    last_mem_stall = mem_cmd_valid && !mem_cmd_ready;
+    last_snp0_stall = snp0_valid && !snp0_ready;
+    last_snp1_stall = snp1_valid && !snp1_ready;
+    last_rsp = rsp_data;
+    last_mem = mem_cmd_data;
+    last_snp0 = snp0_data;
+    last_snp1 = snp1_data;
+
+    // ACKNOWLEDGMENTS
+    ack0_fire = ack0_valid && ack0_ready;
+    ack1_fire = ack1_valid && ack1_ready;
+    ack0_now = ack0_data;
+    ack1_now = ack1_data;
+    freed = -1;
+    if (ack0_fire) begin
+      if (first_ack_accept_cycle < 0) first_ack_accept_cycle = cycle;
+      freed = deliver_ack(ack0_now, -1);
+      ack_sent(ack_current[0]);
+    end
+    if (ack1_fire) begin
+      void'(deliver_ack(ack1_now, freed));
+      ack_sent(ack_current[1]);
+    end
+
+    // REQUEST
+    req_fire = req_valid && req_ready;
+    req_fired_last_edge = req_fire;
+    if (req_fire) begin
+      if (first_req_accept_cycle < 0) first_req_accept_cycle = cycle;
+      accept_request(req_data);
+    end
+
+    // NEXT REQUEST
+    if (!req_valid || req_fire) begin
+      bit [111:0] raw;
+      if (req_queue.size() > 0) begin
+        req_valid <= 1'b1;
+        req_data <= req_queue.pop_front();
+      end else if (random_traffic && random_request(raw)) begin
+        req_valid <= 1'b1;
+        req_data <= raw;
+      end else begin
+        req_valid <= 1'b0;
+      end
+    end
+
+    // NEXT ACKNOWLEDGMENTS
+    if (!ack0_valid || ack0_fire) ack0_valid <= next_ack(0);
+    if (!ack1_valid || ack1_fire) ack1_valid <= next_ack(1);
+    ack0_data <= ack_current[0].data;
+    ack1_data <= ack_current[1].data;
+
+    // NEXT READIES
+    rsp_ready <= ready_draw(0);
+    mem_cmd_ready <= ready_draw(1);
+    snp0_ready <= ready_draw(2);
+    snp1_ready <= ready_draw(3);
+
+    if ((cycle & 63) == 0) begin
+      dir_transaction open[$];
+      open.delete();
+      foreach (outstanding[i]) if (!outstanding[i].finished()) open.push_back(outstanding[i]);
+      outstanding = open;
+    end
+  end
+
+  // RING SIDE
+  typedef struct {
+    bit [47:0] value;
+    bit [47:0] mask;
+    int id;
+  } ring_expect_t;
+
+  longint ring_cycle;
+  bit ring_debug = $test$plusargs("ring_debug");
+  bit [47:0] ring_queue[$];
+  int ring_queue_id[$];
+  int ring_current_id;
+  ring_expect_t ring_expect[$];
+  bit [47:0] ring_results[int];
+  int ring_next_id = 1;
+  bit ring_random;
+  longint first_ring_ready_cycle = -1;
+  longint first_ring_accept_cycle = -1;
+  bit [47:0] last_ring_out;
+  bit last_ring_stall;
+
+  function automatic bit [47:0] random_ring_packet();
+    ring_packet_t p;
+    p = 48'({$urandom, $urandom});
+    p.kind = 2'($urandom_range(3));
+    if (p.kind <= RING_WRITE) p.hops = 4'($urandom_range(15, 1));
+    return p;
+  endfunction
+
+  function automatic void ring_accept(bit [47:0] raw, int id);
+    ring_packet_t p = raw;
+    ring_expect_t e;
+    e.id = 0;
+    e.mask = '1;
+    e.value = raw;
+    if (p.kind <= RING_WRITE && p.hops != 0) begin
+      p.hops = p.hops - 4'd1;
+      e.value = p;
+    end else if (p.kind <= RING_WRITE) begin
+      ring_packet_t r = '0;
+      r.kind = RING_RESPONSE;
+      r.address = p.address;
+      e.value = r;
+      e.mask = 48'h0000_0000_3FFF;
+      e.id = id;
+    end
+    ring_expect.push_back(e);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    bit fire;
+    ring_cycle++;
+    if (ring_debug && (ring_cycle < 200 || !ring_rst_n))
+      $display("ring %0d rst %b in v%b r%b d%h out v%b r%b d%h", ring_cycle, ring_rst_n, ring_in_valid, ring_in_ready,
+               ring_in_data, ring_out_valid, ring_out_ready, ring_out_data);
+    if (!ring_rst_n) begin
+      checks++;
+      if (ring_in_ready || ring_out_valid) fail("ring_in_ready or ring_out_valid is high during ring reset");
+    end
+    if (ring_rst_n && ring_in_ready && first_ring_ready_cycle < 0) first_ring_ready_cycle = ring_cycle;
+
+    // OUTPUT
+    if (last_ring_stall && ring_rst_n) begin
+      checks++;
+      if (!ring_out_valid || ring_out_data != last_ring_out) fail("ring_out dropped or changed a packet before its transfer");
+    end
+    if (ring_out_valid && ring_out_ready && ring_rst_n) begin
+      checks++;
+      if (ring_expect.size() == 0) fail($sformatf("ring packet 0x%0h not expected", ring_out_data));
+      else begin
+        ring_expect_t e;
+        e = ring_expect.pop_front();
+        if ((ring_out_data & e.mask) != (e.value & e.mask))
+          fail($sformatf("ring packet: expected 0x%012h under mask 0x%012h, seen 0x%012h", e.value, e.mask, ring_out_data));
+        if (e.id != 0) ring_results[e.id] = ring_out_data;
+      end
+    end
+    last_ring_stall = ring_out_valid && !ring_out_ready;
+    last_ring_out = ring_out_data;
+
+    // INPUT
+    fire = ring_in_valid && ring_in_ready;
+    ring_fired_last_edge = fire;
+    if (fire) begin
+      if (first_ring_accept_cycle < 0) first_ring_accept_cycle = ring_cycle;
+      ring_accept(ring_in_data, ring_current_id);
+    end
+    if (!ring_in_valid || fire) begin
+      if (ring_queue.size() > 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_queue.pop_front();
+        ring_current_id = ring_queue_id.pop_front();
+      end else if (ring_random && $urandom_range(3) == 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= random_ring_packet();
+        ring_current_id = 0;
+      end else ring_in_valid <= 1'b0;
+    end
+    ring_out_ready <= ready_draw(4);
+  end
+
+  // REGISTER ACCESS OVER THE RING
+  task automatic ring_access(bit [1:0] kind, bit [7:0] address, bit [31:0] data, output bit [31:0] read_data,
+                             output bit [1:0] status);
+    ring_packet_t p = '0;
+    int id = ring_next_id++;
+    int waited = 0;
+    p.kind = kind;
+    p.address = address;
+    p.data = (kind == RING_WRITE) ? data : 32'h0;
+    ring_queue.push_back(p);
+    ring_queue_id.push_back(id);
+    while (!ring_results.exists(id) && waited < 4000) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (!ring_results.exists(id)) begin
+      fail($sformatf("no ring response for register 0x%0h", address));
+      read_data = '0;
+      status = 2'd3;
+      return;
+    end
+    p = ring_results[id];
+    ring_results.delete(id);
+    read_data = p.data;
+    status = p.status;
+    checks++;
+    if (kind == RING_WRITE && p.data != 0) fail($sformatf("ring write response to 0x%0h carries data 0x%0h", address, p.data));
+    if (status != 0 && p.data != 0) fail($sformatf("ring response to 0x%0h with status %0d carries data", address, status));
+  endtask
+
+  task automatic check_register(bit [7:0] address, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    bit [1:0] status;
+    bit [1:0] expected_status;
+    bit [31:0] expected = model.read_register(address, expected_status);
+    ring_access(RING_READ, address, 0, data, status);
+    expect_equal(status, expected_status, $sformatf("ring status of register 0x%0h", address));
+    expect_equal(data & mask, expected & mask, $sformatf("register 0x%0h", address));
+  endtask
+
+  task automatic write_register(bit [7:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    bit [1:0] status;
+    ring_access(RING_WRITE, address, data, ignored, status);
+    expect_equal(status, (address <= REG_REQ_ERR_COUNT) ? 0 : 2, $sformatf("ring status of write to 0x%0h", address));
+    model.write_register(address, data);
+  endtask
+
+  // SEQUENCING HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    int waited = 0;
+    while (!core_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!core_idle()) begin
+      int open = 0;
+      foreach (outstanding[i]) if (!outstanding[i].finished()) begin
+        open++;
+        if (open <= 4)
+          fail($sformatf("tag 0x%0h line 0x%0h never finished: response %0d memory %0d/%0d snoops %0d/%0d acks %0d", 
+                         outstanding[i].request.tag, outstanding[i].request.line, outstanding[i].response_seen,
+                         outstanding[i].mem_seen, outstanding[i].has_mem, outstanding[i].snoops_seen,
+                         outstanding[i].snoop_count(), outstanding[i].acks_delivered));
+      end
+      fail($sformatf("core did not go idle: %0d transactions open", open));
+    end
+    cycles(20);
+  endtask
+
+  task automatic send(bit [3:0] opcode, int socket, bit [29:0] line);
+    req_queue.push_back(make_request(opcode, socket, line));
+  endtask
+
+  task automatic send_wait(bit [3:0] opcode, int socket, bit [29:0] line);
+    send(opcode, socket, line);
+    wait_idle();
+  endtask
+
+  task automatic release_socket(int socket);
+    socket_hold[socket] = 1'b0;
+    for (int i = 0; i < held_acks.size(); i++) begin
+      ack_t a = held_acks[i].data;
+      if (a.socket == socket) begin
+        held_acks[i].due = cycle + ack_latency_min;
+        ack_plan.push_back(held_acks[i]);
+        held_acks.delete(i);
+        i--;
+      end
+    end
+  endtask
+
+  task automatic wait_snoops(dir_transaction t, int limit = 2000);
+    int waited = 0;
+    while (t.snoops_seen < t.snoop_count() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    checks++;
+    if (t.snoops_seen < t.snoop_count()) fail($sformatf("snoops of tag 0x%0h never left", t.request.tag));
+  endtask
+
+  function automatic dir_transaction last_transaction();
+    return outstanding[outstanding.size() - 1];
+  endfunction
+
+  task automatic wait_accepted(longint count, int limit = 5000);
+    int waited = 0;
+    while (accepted < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (accepted < count) fail("a request was never accepted");
+  endtask
+
+  // Line of a given tag and set, and the tag stride that keeps a line in the same bank
+  function automatic bit [29:0] line_at(int tag, int set);
+    return {22'(tag), 8'(set)};
+  endfunction
+
+  function automatic bit [29:0] same_bank_line(int base_tag, int set, int k);
+    return line_at(base_tag + k * banks, set);
+  endfunction
+
+  // RESET SEQUENCES
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    req_valid = 1'b0;
+    req_data = '0;
+    ack0_valid = 1'b0;
+    ack0_data = '0;
+    ack1_valid = 1'b0;
+    ack1_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    rsp_ready = 1'b1;
+    mem_cmd_ready = 1'b1;
+    snp0_ready = 1'b1;
+    snp1_ready = 1'b1;
+    ring_out_ready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    #23.3;
+    ring_rst_n = 1'b1;
+    #11.1;
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+  endtask
+
+  task automatic learn_banks();
+    bit [31:0] id;
+    bit [1:0] status;
+    ring_access(RING_READ, REG_ID, 0, id, status);
+    banks = id[3:0];
+    checks++;
+    if (status != 0 || id[31:16] != 16'h4B44 || id[15:8] != 8'h01 || id[7:4] != 0 || banks < 6 || banks > 10) begin
+      fail($sformatf("ID register reads 0x%08h with status %0d", id, status));
+      if (banks < 6 || banks > 10) banks = 8;
+    end
+    model = new(banks);
+    $display("NUM_BANKS %0d", banks);
+  endtask
+
+  task automatic wait_ready(int limit = 3000);
+    int waited = 0;
+    while (!(rst_n && req_ready) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    checks++;
+    if (!req_ready) fail("req_ready never rose after reset");
+  endtask
+
+  task automatic drain_and_check_registers();
+    random_traffic = 1'b0;
+    for (int i = 0; i < 32; i++) release_socket(i);
+    wait_idle(40000);
+    expect_equal(accepted > 0, 1, "requests were accepted");
+    check_register(REG_STATUS);
+    check_register(REG_REQ_ERR_COUNT);
+    check_register(REG_PROTO_COUNT);
+    check_register(REG_PROTO_LOG);
+    check_register(REG_CE_COUNT);
+    check_register(REG_UE_COUNT);
+    check_register(REG_CE_LOG);
+    check_register(REG_UE_LOG);
+  endtask
+
+  // STIMULUS POOLS
+  task automatic use_sockets(int first, int last);
+    socket_pool.delete();
+    for (int s = first; s <= last; s++) socket_pool.push_back(s);
+  endtask
+
+  task automatic setup_random_pools();
+    socket_pool = '{0, 1, 2, 3, 6, 9, 30, 31};
+    line_pool.delete();
+    for (int i = 0; i < 3; i++) begin
+      int set = $urandom_range(255);
+      int tag = $urandom_range(50000, 1000);
+      for (int k = 0; k < 6; k++) line_pool.push_back(same_bank_line(tag, set, k));
+      line_pool.push_back(line_at(tag + 1, set));
+      line_pool.push_back(line_at(tag, set + 1));
+    end
+  endtask
+
+  task automatic ring_idle(int limit = 20000);
+    int waited = 0;
+    while ((ring_queue.size() != 0 || ring_expect.size() != 0 || ring_in_valid) && waited < limit) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    checks++;
+    if (ring_expect.size() != 0) fail($sformatf("%0d ring packets never came out", ring_expect.size()));
+  endtask
+
+  function automatic void ack_raw(int channel, int entry, int socket, bit [13:0] line);
+    ack_plan_t plan;
+    ack_t a;
+    a.entry = 5'(entry);
+    a.socket = 5'(socket);
+    a.line = line;
+    plan.data = a;
+    plan.due = cycle;
+    plan.channel = channel;
+    plan.effect = 1'b0;
+    ack_plan.push_back(plan);
+  endfunction
+
+  function automatic int free_entry(int after);
+    for (int i = 1; i <= 32; i++) if (!entry_active[(after + i) % 32]) return (after + i) % 32;
+    return -1;
+  endfunction
+
+  task automatic wait_finished(dir_transaction t, int limit = 4000);
+    int waited = 0;
+    while (!t.finished() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    checks++;
+    if (!t.finished()) fail($sformatf("tag 0x%0h line 0x%0h never finished", t.request.tag, t.request.line));
+  endtask
+
+  task automatic send_last(bit [3:0] opcode, int socket, bit [29:0] line, output dir_transaction t);
+    longint target = accepted + req_queue.size() + (req_valid ? 1 : 0) + 1;
+    send(opcode, socket, line);
+    wait_accepted(target);
+    t = last_transaction();
+  endtask
+
+  task automatic inject(int bank, int way, int first, int second);
+    write_register(REG_ECC_INJECT, {13'b0, 6'(second), 6'(first), 2'(way), 4'(bank), 1'b1});
+  endtask
+
+  function automatic longint accepted_between(longint from_cycle, longint to_cycle);
+    longint count = 0;
+    foreach (accept_cycles[i]) if (accept_cycles[i] >= from_cycle && accept_cycles[i] < to_cycle) count++;
+    return count;
+  endfunction
+
+  task automatic check_tsb_in_use(int expected);
+    bit [31:0] data;
+    bit [1:0] status;
+    ring_access(RING_READ, REG_STATUS, 0, data, status);
+    expect_equal(status, 0, "STATUS read status");
+    expect_equal(data[6:0], {6'(expected), 1'b1}, "STATUS entries in use and initialized");
+  endtask
+
+  // WORKLOAD: interleaved traffic, a miss pass into invalid ways and a hit pass
+  task automatic test_workload();
+    int lines = 1536;
+    bit [29:0] base = 30'h0004_56A0;
+    longint window_start;
+    longint measured;
+    int steps = 0;
+    socket_pool = '{1, 2};
+    for (int i = 0; i < lines + 5; i++) begin
+      bit [29:0] line = base + 30'(i);
+      int bank = bank_of(line, banks);
+      checks++;
+      if (bank == bank_of(line + 30'd1, banks) || bank == bank_of(line + 30'd5, banks))
+        fail($sformatf("hash puts lines 0x%0h and 0x%0h or 0x%0h in one bank", line, line + 1, line + 5));
+    end
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 0; i < lines; i++) send(RD_SHARED, pass + 1, base + 30'(i));
+    wait_accepted(256);
+    window_start = accept_cycles[255];
+    cycles(1010);
+    measured = accepted_between(window_start, window_start + 1000);
+    for (int i = 0; i < 1000; i++) if (base[7:0] + 8'(255 + i) == 8'hFF) steps++;
+    $display("window from cycle %0d, lines 0x%0h to 0x%0h, %0d tag steps inside", window_start, base + 255,
+             base + 1255, steps);
+    $display("FIGURE requests_per_kilocycle %0d", measured);
+    expect_equal(measured, 1000, "requests accepted in 1000 cycles of interleaved traffic");
+    drain_and_check_registers();
+  endtask
+
+  // DIRECTED: registers, ring forwarding, CONTROL.hold, the eviction hazard and busy ways
+  task automatic registers_after_reset();
+    bit [31:0] data;
+    bit [1:0] status;
+    bit [7:0] unknown[4] = '{8'h0B, 8'h10, 8'h80, 8'hFF};
+    for (int a = 0; a <= 10; a++) check_register(8'(a));
+    foreach (unknown[i]) begin
+      bit [7:0] address = unknown[i];
+      ring_access(RING_READ, address, 0, data, status);
+      expect_equal(status, 2, $sformatf("status of unknown register 0x%0h", address));
+      expect_equal(data, 0, $sformatf("data of unknown register 0x%0h", address));
+    end
+    ring_access(RING_WRITE, 8'h0C, 32'hFFFF_FFFF, data, status);
+    expect_equal(status, 2, "status of a write to an unknown register");
+    write_register(REG_ECC_INJECT, 32'hFFFF_FFFE);
+    check_register(REG_ECC_INJECT);
+    write_register(REG_ECC_INJECT, 0);
+    write_register(REG_CONTROL, 32'hFFFF_FFFE);
+    check_register(REG_CONTROL);
+    write_register(REG_ID, 32'h1234_5678);
+    check_register(REG_ID);
+  endtask
+
+  task automatic ring_forwarding();
+    bit [31:0] data;
+    bit [1:0] status;
+    ready_percent[4] = 40;
+    for (int i = 0; i < 60; i++) begin
+      ring_queue.push_back(random_ring_packet());
+      ring_queue_id.push_back(0);
+    end
+    check_register(REG_ID);
+    for (int i = 0; i < 20; i++) begin
+      ring_queue.push_back(random_ring_packet());
+      ring_queue_id.push_back(0);
+    end
+    check_register(REG_CONTROL);
+    ring_idle();
+    ready_percent[4] = 100;
+  endtask
+
+  task automatic control_hold();
+    int seen_before;
+    write_register(REG_CONTROL, 1);
+    check_register(REG_CONTROL);
+    seen_before = responses_seen;
+    for (int i = 0; i < 4; i++) send(RD_SHARED, 1 + i, line_at(7000 + i, 8'h90 + i));
+    cycles(300);
+    expect_equal(responses_seen - seen_before, 0, "responses while CONTROL.hold is set");
+    write_register(REG_CONTROL, 0);
+    wait_idle();
+    expect_equal(responses_seen - seen_before, 4, "responses after CONTROL.hold is cleared");
+  endtask
+
+  // Fill a set of one bank with four lines, each shared by two sockets
+  task automatic fill_set(int base_tag, int set, int first_socket);
+    for (int j = 0; j < 4; j++) begin
+      send(RD_SHARED, first_socket + j, same_bank_line(base_tag, set, j));
+      send(RD_SHARED, first_socket + 10 + j, same_bank_line(base_tag, set, j));
+    end
+    wait_idle();
+  endtask
+
+  task automatic dr1_sweep();
+    for (int k = 0; k < 8; k++) begin
+      int set = 8'h40 + 3 * k;
+      int base_tag = 100;
+      bit [29:0] a = same_bank_line(base_tag, set, 4);
+      int bank = bank_of(a, banks);
+      int pointer;
+      bit [29:0] victim;
+      int fillers = 0;
+      fill_set(base_tag, set, 10);
+      pointer = model.victim_pointer[bank];
+      victim = {model.line_tag[bank][set][pointer], 8'(set)};
+      send(RD_SHARED, 1, a);
+      for (int n = 0; fillers < k; n++) begin
+        bit [29:0] filler = line_at(3000 + k, 8'h10 + n);
+        if (bank_of(filler, banks) == bank) continue;
+        send(RD_SHARED, 3, filler);
+        fillers++;
+      end
+      send(RD_EXCL, 2, victim);
+      wait_idle();
+    end
+  endtask
+
+  task automatic dr2_busy_way();
+    int set = 8'h70;
+    int base_tag = 200;
+    bit [29:0] y[4];
+    int bank = bank_of(line_at(base_tag, set), banks);
+    int pointer;
+    dir_transaction owner;
+    dir_transaction miss;
+    for (int j = 0; j < 4; j++) y[j] = same_bank_line(base_tag, set, j);
+    fill_set(base_tag, set, 10);
+    pointer = model.victim_pointer[bank];
+    socket_hold[10 + pointer] = 1'b1;
+    socket_hold[20 + pointer] = 1'b1;
+    send_last(RD_EXCL, 7, y[pointer], owner);
+    wait_snoops(owner);
+    cycles(20);
+    for (int k = 4; k < 6; k++) begin
+      send_last(RD_SHARED, 8 + k, same_bank_line(base_tag, set, k), miss);
+      checks++;
+      if (miss.victim_way == pointer) fail("reference model chose the busy way");
+      wait_finished(miss);
+    end
+    release_socket(10 + pointer);
+    release_socket(20 + pointer);
+    wait_idle();
+    send_wait(RD_EXCL, 9, y[pointer]);
+  endtask
+
+  task automatic test_directed();
+    use_sockets(0, 23);
+    ack_latency_min = 40;
+    ack_latency_max = 40;
+    registers_after_reset();
+    ring_forwarding();
+    control_hold();
+    dr1_sweep();
+    dr2_busy_way();
+    drain_and_check_registers();
+  endtask
+
+  // ECC: 1-bit and 2-bit errors through ECC_INJECT
+  // Every bit of the code word is flipped once in an owned line, and the next RdExcl shows through its
+  // snoops whether the corrected way still holds the right tag, state and sharers.
+  task automatic sweep_way(bit [29:0] line, int way);
+    int bank = bank_of(line, banks);
+    int owner = 1;
+    send_wait(RD_EXCL, owner, line);
+    for (int b = 0; b < 64; b++) begin
+      int reader = 2 + (b % 13);
+      int next_owner = 16 + (b % 15);
+      if (reader == owner) reader++;
+      inject(bank, way, b, b);
+      send_wait(RD_SHARED, reader, line);
+      send_wait(RD_EXCL, next_owner, line);
+      owner = next_owner;
+    end
+    check_register(REG_CE_COUNT);
+  endtask
+
+  // Every way of every bank, so that each decoder sees an error at every code position
+  task automatic test_ecc_sweep();
+    use_sockets(0, 31);
+    ack_latency_min = 1;
+    ack_latency_max = 1;
+    for (int b = 0; b < banks; b++) begin
+      bit [29:0] lines[$];
+      for (int t = 2000; lines.size() < 4; t++) if (bank_of(line_at(t, 8'h5A), banks) == b) lines.push_back(line_at(t, 8'h5A));
+      foreach (lines[w]) send_wait(RD_EXCL, 1, lines[w]);
+      foreach (lines[w]) sweep_way(lines[w], w);
+    end
+    drain_and_check_registers();
+  endtask
+
+  task automatic sweep_code_bits();
+    bit [29:0] line = line_at(900, 8'h66);
+    int bank = bank_of(line, banks);
+    sweep_way(line, 0);
+    for (int first = 0; first < 64; first += 9) begin
+      int second = (first * 7 + 5) % 64;
+      if (second == first) continue;
+      inject(bank, 1, first, second);
+      send_wait(RD_SHARED, 2 + first % 13, line);
+      check_register(REG_ECC_INJECT);
+      send_wait(RD_SHARED, 3 + first % 13, line);
+      check_register(REG_UE_COUNT);
+      check_register(REG_UE_LOG);
+      write_register(REG_UE_LOG, 0);
+    end
+  endtask
+
+  // Injection, arm clearing and correction in every bank
+  task automatic sweep_banks();
+    for (int b = 0; b < banks; b++) begin
+      bit [29:0] line;
+      for (int t = 1000; t < 1100; t++) begin
+        line = line_at(t, 8'h77);
+        if (bank_of(line, banks) == b) break;
+      end
+      send_wait(RD_SHARED, 1, line);
+      inject(b, 0, 3 + b, 3 + b);
+      check_register(REG_ECC_INJECT);
+      send_wait(RD_SHARED, 2, line);
+      check_register(REG_ECC_INJECT);
+      send_wait(RD_EXCL, 3, line);
+      check_register(REG_CE_LOG);
+      write_register(REG_CE_LOG, 0);
+    end
+    check_register(REG_CE_COUNT);
+  endtask
+
+  task automatic test_ecc();
+    int set = 8'h21;
+    int base_tag = 300;
+    bit [29:0] l[8];
+    int bank;
+    dir_transaction t;
+    dir_transaction busy[$];
+    use_sockets(0, 31);
+    ack_latency_min = 12;
+    ack_latency_max = 12;
+    for (int k = 0; k < 8; k++) l[k] = same_bank_line(base_tag, set, k);
+    bank = bank_of(l[0], banks);
+
+    // correctable error in the hit way
+    send_wait(RD_SHARED, 1, l[0]);
+    send_wait(RD_SHARED, 2, l[1]);
+    inject(bank, 0, 35, 35);
+    check_register(REG_ECC_INJECT);
+    send_wait(RD_SHARED, 3, l[0]);
+    check_register(REG_ECC_INJECT);
+    send_wait(RD_EXCL, 4, l[0]);
+    check_register(REG_CE_COUNT);
+    check_register(REG_CE_LOG);
+    send_wait(RD_SHARED, 5, l[1]);
+    check_register(REG_CE_COUNT);
+
+    // check bit and overall parity bit
+    inject(bank, 1, 60, 60);
+    send_wait(EVICT_CLEAN, 5, l[1]);
+    send_wait(RD_SHARED, 6, l[1]);
+    inject(bank, 0, 63, 63);
+    send_wait(RD_SHARED, 7, l[1]);
+    send_wait(RD_SHARED, 8, l[0]);
+    check_register(REG_CE_COUNT);
+    check_register(REG_CE_LOG);
+    write_register(REG_CE_LOG, 32'h1);
+    write_register(REG_CE_COUNT, 32'h0);
+    check_register(REG_CE_LOG);
+    check_register(REG_CE_COUNT);
+
+    // two correctable ways in one lookup count once and log the lower way
+    inject(bank, 0, 5, 5);
+    send_wait(RD_SHARED, 17, l[0]);
+    inject(bank, 2, 50, 50);
+    send_wait(RD_SHARED, 18, l[2]);
+    send_wait(RD_SHARED, 19, l[1]);
+    check_register(REG_CE_COUNT);
+    check_register(REG_CE_LOG);
+
+    // writes to unknown addresses clear nothing
+    for (int a = 0; a <= 10; a++)
+      for (int k = 4; k < 8; k++) write_register(8'(a) | (8'b1 << k), 32'hFFFF_FFFF);
+    for (int a = 0; a <= 10; a++) check_register(8'(a));
+
+    // uncorrectable error in the partner way; a write of the other SRAM leaves it armed
+    inject(bank, 1, 30, 40);
+    send_wait(RD_SHARED, 9, l[2]);
+    check_register(REG_ECC_INJECT);
+    send_wait(RD_SHARED, 10, l[0]);
+    check_register(REG_ECC_INJECT);
+    send_wait(RD_SHARED, 11, l[1]);
+    check_register(REG_UE_COUNT);
+    check_register(REG_UE_LOG);
+    send_wait(RD_SHARED, 12, l[0]);
+    send_wait(RD_SHARED, 13, l[0]);
+    check_register(REG_UE_COUNT);
+    check_register(REG_UE_LOG);
+
+    // victims skip the unreadable way
+    send_wait(RD_SHARED, 14, l[3]);
+    send_wait(RD_SHARED, 15, l[4]);
+    send_wait(RD_SHARED, 16, l[5]);
+    check_register(REG_UE_COUNT);
+
+    // no way: every readable way busy
+    for (int w = 0; w < 4; w++) begin
+      bit [29:0] line = {model.line_tag[bank][set][w], 8'(set)};
+      bit [31:0] map = model.sharers[bank][set][w];
+      if (model.way_uncorrectable(bank, set, w)) continue;
+      for (int s = 0; s < 32; s++) if (map[s]) socket_hold[s] = 1'b1;
+      send_last(RD_EXCL, 24 + w, line, t);
+      busy.push_back(t);
+      wait_snoops(t);
+    end
+    cycles(10);
+    check_tsb_in_use(busy.size());
+    send_last(RD_SHARED, 28, l[6], t);
+    checks++;
+    if (!t.nack) fail("reference model did not predict a Nack for a set with no way to give");
+    wait_finished(t);
+    for (int s = 0; s < 32; s++) release_socket(s);
+    wait_idle();
+    send_wait(RD_SHARED, 29, l[6]);
+    check_register(REG_ECC_INJECT);
+    drain_and_check_registers();
+    write_register(REG_UE_LOG, 0);
+    write_register(REG_UE_COUNT, 0);
+    check_register(REG_UE_LOG);
+    check_register(REG_UE_COUNT);
+    sweep_banks();
+    sweep_code_bits();
+    drain_and_check_registers();
+  endtask
+
+  // EVICTIONS WITH SHARERS
+  task automatic test_evict();
+    int sets = 32;
+    int latency = 60;
+    longint start;
+    longint window_start;
+    longint measured;
+    real bound;
+    use_sockets(0, 7);
+    ack_latency_min = latency;
+    ack_latency_max = latency;
+    for (int t = 0; t < 4 * banks; t++)
+      for (int s = 0; s < sets; s++) send(RD_SHARED, t % 8, line_at(16 + t, s));
+    wait_idle();
+    start = accepted;
+    for (int t = 4 * banks; t < 4 * banks + 16; t++)
+      for (int s = 0; s < sets; s++) send(RD_SHARED, t % 8, line_at(16 + t, s));
+    wait_accepted(start + 64);
+    window_start = accept_cycles[start + 63];
+    cycles(1010);
+    measured = accepted_between(window_start, window_start + 1000);
+    bound = 30000.0 / (13.0 + latency);
+    $display("FIGURE eviction_requests_per_kilocycle %0d", measured);
+    $display("eviction bound 30/(13+R) at R = %0d cycles: %0.1f requests per kilocycle", latency, bound);
+    checks++;
+    if (real'(measured) > bound * 1.05) fail($sformatf("eviction rate %0d is above the bound %0.1f", measured, bound));
+    checks++;
+    if (real'(measured) < bound * 0.5) fail($sformatf("eviction rate %0d is below half the bound %0.1f", measured, bound));
+    drain_and_check_registers();
+  endtask
+
+  // RESETS ALONE IN MID-TRAFFIC
+  // Each reset falls in a cycle whose input transfer has just been offered, so that a design which
+  // still takes it with its ready already low is caught
+  task automatic core_reset_mid_traffic();
+    bit [31:0] data;
+    bit [1:0] status;
+    int waited = 0;
+
+    // entries left waiting for held acks must be gone after the reset
+    foreach (socket_pool[i]) socket_hold[socket_pool[i]] = 1'b1;
+    cycles(200);
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(req_fired_last_edge && req_valid) && waited < 5000);
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    #0.002;
+    checks++;
+    if (req_ready !== 1'b0 || ack0_ready !== 1'b0 || ack1_ready !== 1'b0) fail("a core ready did not fall with rst_n");
+    reset_fall_cycle = cycle;
+    core_reset_window = 1'b1;
+    last_rsp_stall = 1'b0;
+    last_mem_stall = 1'b0;
+    last_snp0_stall = 1'b0;
+    last_snp1_stall = 1'b0;
+    foreach (by_tag[tag]) tags_before_reset[tag] = 1'b1;
+    clear_core_scoreboard();
+    for (int i = 0; i < 32; i++) socket_hold[i] = 1'b0;
+    if (!ack0_valid) ack_raw(0, 9, 2, 14'h0123);
+    first_req_ready_cycle = -1;
+    first_ack_ready_cycle = -1;
+    first_req_accept_cycle = -1;
+    first_ack_accept_cycle = -1;
+    cycles(20);
+    ring_access(RING_READ, REG_CONTROL, 0, data, status);
+    expect_equal(status, 1, "ring read status in core reset");
+    expect_equal(data, 0, "ring read data in core reset");
+    ring_access(RING_WRITE, REG_CONTROL, 1, data, status);
+    expect_equal(status, 1, "ring write status in core reset");
+    cycles(20);
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    wait_ready();
+    cycles(2);
+    checks++;
+    if (first_req_ready_cycle - reset_release_cycle < 256)
+      fail($sformatf("req_ready rose %0d cycles after reset, before the 256-cycle initialization",
+                     first_req_ready_cycle - reset_release_cycle));
+    expect_equal(first_req_accept_cycle, first_req_ready_cycle, "cycle of the first request after core reset");
+    expect_equal(first_ack_accept_cycle, first_ack_ready_cycle, "cycle of the first ack after core reset");
+    checks++;
+    if (first_ack_ready_cycle < reset_release_cycle) fail("ack0_ready rose before the core reset was released");
+  endtask
+
+  task automatic ring_reset_mid_traffic();
+    write_register(REG_ECC_INJECT, 32'h0005_A5B4);
+    ring_random = 1'b1;
+    repeat (20) @(posedge ring_clk);
+    do @(negedge ring_clk); while (!(ring_fired_last_edge && ring_in_valid));
+    #1.0;
+    ring_rst_n = 1'b0;
+    #0.002;
+    checks++;
+    if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0) fail("ring_in_ready or ring_out_valid did not fall with ring_rst_n");
+    last_ring_stall = 1'b0;
+    ring_expect.delete();
+    first_ring_ready_cycle = -1;
+    first_ring_accept_cycle = -1;
+    repeat (6) @(posedge ring_clk);
+    #4.0;
+    ring_rst_n = 1'b1;
+    repeat (40) @(posedge ring_clk);
+    checks++;
+    if (first_ring_ready_cycle < 0) fail("ring_in_ready never rose after ring reset");
+    expect_equal(first_ring_accept_cycle, first_ring_ready_cycle, "ring cycle of the first packet after ring reset");
+    ring_random = 1'b0;
+    ring_idle();
+    check_register(REG_ECC_INJECT);
+  endtask
+
+  task automatic test_reset(bit core);
+    setup_random_pools();
+    ack_latency_min = 3;
+    ack_latency_max = 30;
+    ack_channel_mode = 1;
+    random_traffic = 1'b1;
+    ring_random = 1'b1;
+    cycles(1500);
+    if (core) begin
+      core_reset_mid_traffic();
+      cycles(1500);
+      core_reset_mid_traffic();
+    end else begin
+      ring_reset_mid_traffic();
+      cycles(1500);
+      ring_reset_mid_traffic();
+    end
+    cycles(1500);
+    ring_random = 1'b0;
+    ring_idle();
+    drain_and_check_registers();
+  endtask
+
+  // ACKNOWLEDGMENT ERRORS
+  task automatic release_together(int first_socket, int second_socket, bit duplicate);
+    ack_plan_t pair[$];
+    for (int i = 0; i < held_acks.size(); i++) begin
+      ack_t a = held_acks[i].data;
+      if (a.socket == first_socket || a.socket == second_socket) begin
+        pair.push_back(held_acks[i]);
+        held_acks.delete(i);
+        i--;
+      end
+    end
+    socket_hold[first_socket] = 1'b0;
+    socket_hold[second_socket] = 1'b0;
+    checks++;
+    if (pair.size() != (duplicate ? 1 : 2)) fail("held acknowledgments are not the expected ones");
+    if (duplicate && pair.size() == 1) begin
+      pair.push_back(pair[0]);
+      pair[1].effect = 1'b0;
+    end
+    while (ack0_valid || ack1_valid || ack_plan.size() != 0) @(posedge clk);
+    foreach (pair[i]) begin
+      pair[i].due = cycle;
+      pair[i].channel = i;
+      ack_plan.push_back(pair[i]);
+    end
+  endtask
+
+  task automatic test_acks();
+    bit [29:0] x = line_at(400, 8'h31);
+    bit [29:0] y = line_at(401, 8'h32);
+    dir_transaction t;
+    int e;
+    int f;
+    use_sockets(0, 9);
+    ack_latency_min = 10;
+    ack_latency_max = 10;
+    send_wait(RD_SHARED, 2, x);
+    send_wait(RD_SHARED, 4, x);
+    socket_hold[2] = 1'b1;
+    socket_hold[4] = 1'b1;
+    send_last(RD_EXCL, 6, x, t);
+    wait_snoops(t);
+    cycles(10);
+    e = t.entry;
+    check_tsb_in_use(1);
+    ack_raw(0, e, 2, x[13:0] ^ 14'h0001);
+    cycles(10);
+    f = free_entry(e);
+    ack_raw(1, f, 3, 14'h0055);
+    cycles(10);
+    check_register(REG_PROTO_COUNT);
+    check_register(REG_PROTO_LOG);
+
+    // two in one cycle, both counted
+    release_together(2, 4, 1'b0);
+    wait_idle();
+
+    // two in one cycle below zero
+    send_wait(RD_SHARED, 3, y);
+    socket_hold[3] = 1'b1;
+    send_last(RD_EXCL, 5, y, t);
+    wait_snoops(t);
+    cycles(10);
+    release_together(3, 3, 1'b1);
+    wait_idle();
+    check_register(REG_PROTO_COUNT);
+    check_register(REG_PROTO_LOG);
+
+    // late ack after completion, then logs cleared and refilled
+    ack_raw(1, t.entry, 3, y[13:0]);
+    cycles(10);
+    check_register(REG_PROTO_COUNT);
+    write_register(REG_PROTO_LOG, 32'hFFFF_FFFF);
+    write_register(REG_PROTO_COUNT, 32'hFFFF_FFFF);
+    check_register(REG_PROTO_LOG);
+    check_register(REG_PROTO_COUNT);
+    ack_raw(0, free_entry(3), 8, 14'h3FFF);
+    cycles(10);
+    check_register(REG_PROTO_LOG);
+    check_register(REG_PROTO_COUNT);
+
+    // random traffic with acks spread over both channels
+    setup_random_pools();
+    ack_latency_min = 1;
+    ack_latency_max = 6;
+    ack_channel_mode = 1;
+    random_traffic = 1'b1;
+    cycles(3000);
+    drain_and_check_registers();
+  endtask
+
+  // BACK-PRESSURE ON EVERY OUTPUT
+  task automatic test_backpressure();
+    setup_random_pools();
+    ack_latency_min = 2;
+    ack_latency_max = 30;
+    ack_channel_mode = 1;
+    malformed_percent = 2;
+    random_traffic = 1'b1;
+    ring_random = 1'b1;
+    for (int c = 0; c < 5; c++) ready_percent[c] = $urandom_range(90, 40);
+    cycles(40000);
+    for (int c = 0; c < 5; c++) begin
+      ready_force_low[c] = 1'b1;
+      cycles(500);
+      ready_force_low[c] = 1'b0;
+      cycles(300);
+    end
+    for (int c = 0; c < 5; c++) ready_percent[c] = 100;
+    ring_random = 1'b0;
+    ring_idle();
+    drain_and_check_registers();
+  endtask
+
+  // RANDOM MIXED TRAFFIC
+  task automatic test_random();
+    setup_random_pools();
+    ack_latency_min = 1;
+    ack_latency_max = (seed % 2 == 1) ? 40 : 90;
+    ack_channel_mode = (seed % 2 == 1) ? 1 : 0;
+    malformed_percent = 2;
+    random_traffic = 1'b1;
+    cycles(100000);
+    drain_and_check_registers();
+  endtask
+
+  // MAIN
+  initial begin
+    power_on();
+    learn_banks();
+    wait_ready();
+    cycles(1);
+    checks++;
+    if (first_req_ready_cycle - reset_release_cycle < 256)
+      fail($sformatf("req_ready rose %0d cycles after power-on reset", first_req_ready_cycle - reset_release_cycle));
+    $display("TEST %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    void'($urandom(seed));
+    case (test_name)
+      "workload": test_workload();
+      "directed": test_directed();
+      "ecc": test_ecc();
+      "ecc_sweep": test_ecc_sweep();
+      "evict": test_evict();
+      "core_reset": test_reset(1'b1);
+      "ring_reset": test_reset(1'b0);
+      "acks": test_acks();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
