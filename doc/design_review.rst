@@ -21,7 +21,8 @@ run or flow run that covers the finding.
        history has dropped A, and V enters the TSB only at A's edge 7, so C issues, reads after A's write, misses V and is
        granted V while its old sharers still hold it.
      - The same-set history is 6 cycles deep.
-     - bench run ``test=dr1``; the pipeline model, whose 5-deep variant fails
+     - bench run ``test=directed`` (the line of the victim arrives 1 to 8 cycles after the evicting miss); the pipeline
+       model, whose 5-deep variant fails
    * - DR-2
      - high
      - B takes Y from Shared {3,5} to Exclusive {7} and waits for acknowledgments. A later miss in the same set picks Y's way
@@ -29,21 +30,22 @@ run or flow run that covers the finding.
        so a later read for ownership makes a second owner.
      - TSB entries record bank, set and way. Issue sends a busy-way mask, the bank never picks a busy way, and a request
        waits while all four ways of its set are busy.
-     - bench run ``test=dr2``; the pipeline model with more lines than ways in one set
+     - bench run ``test=directed``; the pipeline model with 3 lines in a 2-way set, whose variant without the busy mask
+       fails
    * - DR-3
      - high
      - Way 1 has a 2-bit error. A hit on way 0 rewrites the row, and way 1 goes back as uncorrected bits with fresh check
        bits, so the error turns into a clean but wrong sharer map.
      - An uncorrectable partner way is written back as its raw code word with its original check bits. An uncorrectable
        way is never matched or victimized, and is logged.
-     - bench run ``test=ecc``, with 1-bit and 2-bit errors injected through ECC_INJECT
+     - bench runs ``test=ecc`` and ``test=ecc_sweep``, with 1-bit and 2-bit errors injected through ECC_INJECT
    * - DR-4
      - high
      - The SRAM rows draw about 2.2 W/mm2 from the macros. With one feed point per bump at a 50 um pitch, a measured ASAP7
        case scales to about 3.8% static drop, over the 3% limit.
      - Bumps are modelled as feed points across each pad on the M9 straps, the M8 and M9 mesh is denser over the SRAM rows,
        SRAM clocks are gated, and the drop budget is written per layer group.
-     - the sign-off ``ir`` check with the bump sources; a drop estimate at placement
+     - the sign-off ``ir`` check with the bump sources; a drop estimate at placement (neither run yet)
    * - DR-5
      - medium
      - "Any N consecutive lines in N banks" and "every bank sees every set" contradict each other with set = ``line[7:0]``.
@@ -68,7 +70,7 @@ run or flow run that covers the finding.
      - Acknowledgments had no ready, so they were accepted during a core reset. ``req_ready`` stayed high for the
        synchronizer's latency after ``rst_n`` fell, and requests taken then were lost.
      - Every input channel has a ready, forced low at once by the raw reset of its domain.
-     - bench runs ``test=reset_core`` and ``test=reset_ring``, each with a transfer in the first cycle after the reset
+     - bench runs ``test=core_reset`` and ``test=ring_reset``, each with a transfer in the first cycle after the reset
    * - DR-9
      - medium
      - Channels of 8 to 9 um must hold about 510 um2 of bank logic (75 to 109% full after growth), and ASAP7 rows under 14 um
@@ -80,16 +82,17 @@ run or flow run that covers the finding.
      - The plan's cell breakdown reached 50,000 only by overstating the small units. A recount gives about 42,000 at 8 banks,
        so the sizing rule may choose 10 banks.
      - Recount at first synthesis, set ``NUM_BANKS`` from the synthesized cell count, and size the floorplan for it.
-     - the first synthesis run record
+     - the first synthesis run record, which set ``NUM_BANKS`` to 7 (50,361 logic cells)
    * - DR-11
      - medium
      - Sign-off adds ``macro_mw`` to each macro's Liberty power, which is already about 2.5 mW for an ungated 256x128 SRAM,
        so entering 4 mW counts about 6.5 mW.
      - ``macro_mw`` is set to the estimate less the workload's Liberty figure. SRAM clocks are gated.
-     - the sign-off power report, per instance, against the estimate
+     - the sign-off power report, per instance, against the estimate (not run yet)
    * - DR-12
      - medium
      - With the bounding box as the die, sign-off's core area and utilization are the box's (about 39%), not the L's.
      - The die is a true L, proven on a trial floorplan through global routing and an early sign-off. Utilization is
        measured by our own script over the L.
-     - the trial floorplan run record; the floorplan check in CI
+     - the trial floorplan run record (a true L through global routing and the early sign-off); the floorplan check in
+       CI

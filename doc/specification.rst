@@ -197,6 +197,46 @@ Clocks, resets and modes
   crosses a clock domain. A chain holds at most 700 flip-flops and never ends on a synchronizer's first stage. Scan ports stand
   in the RTL with outputs tied low and are stitched after placement.
 
+Floorplan
+---------
+
+The outline is an L: the bounding box less its north-east quarter, which belongs to the memory controller's scheduler. The
+die is a true six-vertex polygon, so rows, taps, the power grid and placement all stop at the L, and the LEF abstract shows
+it. The notch has an east-facing edge, where the memory command pins are, and a north-facing edge, where they move in the
+revised floorplan.
+
+- One SRAM row a tip. The north-west quarter holds banks 0 to 3 as one row against the north edge, and the south-east quarter
+  holds banks 4 to 6 against the south edge. In a row, the two SRAMs of a bank face each other across a channel (the left
+  one mirrored, pins east, the right one pins west), and neighbouring banks abut back to back. SRAMs are never turned by 90
+  degrees, because their pins are on M4, and bank buses cross them on M5 to M7 above their M1 to M4 blockage.
+- Channels are 15.12 um wide (15.25 um between the SRAMs once their width is rounded to the 0.432 um grid), with 0.54 um
+  halos, so the rows in a channel are 14.2 um long and keep their taps. A channel holds its bank's address, data and result
+  registers and its ECC and compare logic.
+- The south-west quarter holds the control. Ingress and the response queue sit at the west edge by their pins, the expander
+  and the snoop and acknowledgment registers at the south edge, the protocol stage and memory command queue towards the inner
+  corner of the L, and the TSB between them with its two register files beside it.
+- Pins. Request and response are on the west edge, snoops and acknowledgments on the south edge of the south-west quarter,
+  the memory command at the inner-corner end of the notch's east-facing edge, and ring, clocks, resets and scan on the north
+  edge of the west arm. The north-facing notch edge stays clear for the revision.
+
+Size
+~~~~
+
+Half the box width is the north-west row: four banks of two SRAM slots (16.85 um each) and a channel, plus a 2.16 um inset on
+each side, which gives 4 x (2 x 16.848 + 15.12) + 2 x 2.16 = 199.584 um. The box is therefore 399.168 um wide. The first
+synthesis at 7 banks gave 8,138 um2 of cells (flip-flops counted at the area of their scan twins) and 19,867 um2 of macros,
+so 52% utilization asks for an L core of about 53,800 um2, which a box 188.2 um high would give. Each quarter must also hold
+one SRAM (84 um), the insets and a strip of at least 6.48 um for the memory command pins and a few rows, which sets the
+height to 190.080 um. The L core is 54,379 um2 and the utilization over it is 51.5% at the floorplan. The stock flow and
+sign-off report 38% over the bounding box, so utilization is measured by our own floorplan check over the L.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the rails, M7 straps run every 5.4 um, and an M8 and M9 mesh of 1.6 um straps on a 12.96 um pitch covers
+the whole L. Over the SRAMs and register files a macro grid of M5 straps meets their M4 supply bars and reaches the M7 straps
+over M6. The denser mesh over the SRAM rows, the bump feed points and the drop budget per layer group are still to come.
+
 Budgets
 -------
 
