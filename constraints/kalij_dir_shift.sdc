@@ -67,7 +67,7 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n does the same for the ring synchronizer and ring_in_ready.
+# ring_rst_n does the same for the ring synchronizer, ring_in_ready and ring_out_valid.
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
