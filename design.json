@@ -64,6 +64,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=acks",
+      "+test=protocol",
       "+test=backpressure +seed=3",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -193,6 +193,9 @@ package kalij_dir_ref;
     int acks_delivered;
     dir_transaction depends_on;
     bit [31:0] targets_seen;
+    longint response_cycle = -1;
+    longint mem_cycle = -1;
+    longint last_ack_cycle = -1;
 
     function int snoop_count();
       return snoops.size();

@@ -98,6 +98,11 @@ module kalij_dir_tb;
     if (seen != expected) fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, expected, seen));
   endfunction
 
+  function automatic void expect_true(bit condition, string what);
+    checks++;
+    if (!condition) fail(what);
+  endfunction
+
   int count_opcode[16];
   int count_status[16];
   int count_snoop_kind[4];
@@ -400,6 +405,7 @@ module kalij_dir_tb;
     end
     check_dependency(t, "response");
     t.response_seen = 1'b1;
+    t.response_cycle = cycle;
     count_opcode[r.opcode]++;
     for (int b = 0; b < 4; b++) count_status[b] += r.status[b];
     count_deferred += t.deferred;
@@ -433,6 +439,7 @@ module kalij_dir_tb;
     end
     check_dependency(t, "memory command");
     t.mem_seen = 1'b1;
+    t.mem_cycle = cycle;
     retire(t);
   endfunction
 
@@ -512,6 +519,7 @@ module kalij_dir_tb;
     entry_count[e]--;
     entry_owner[e].acks_delivered++;
     if (entry_count[e] == 0) begin
+      entry_owner[e].last_ack_cycle = cycle;
       entry_active[e] = 1'b0;
       retire(entry_owner[e]);
       return e;
@@ -774,6 +782,7 @@ module kalij_dir_tb;
   bit ring_random;
   longint first_ring_ready_cycle = -1;
   longint first_ring_accept_cycle = -1;
+  int ring_edges_released;
   bit [47:0] last_ring_out;
   bit last_ring_stall;
 
@@ -814,6 +823,15 @@ module kalij_dir_tb;
     if (!ring_rst_n) begin
       checks++;
       if (ring_in_ready || ring_out_valid) fail("ring_in_ready or ring_out_valid is high during ring reset");
+    end
+
+    // The synchronizer holds the node in reset for two more edges after the pin rises
+    if (!ring_rst_n) ring_edges_released = 0;
+    else if (ring_edges_released < 100) ring_edges_released++;
+    if (ring_rst_n && ring_edges_released <= 2) begin
+      checks++;
+      if (ring_in_ready || ring_out_valid)
+        fail($sformatf("ring_in_ready or ring_out_valid is high %0d ring edges after ring_rst_n rose", ring_edges_released));
     end
     if (ring_rst_n && ring_in_ready && first_ring_ready_cycle < 0) first_ring_ready_cycle = ring_cycle;
 
@@ -1275,6 +1293,152 @@ module kalij_dir_tb;
     send_wait(RD_EXCL, 9, y[pointer]);
   endtask
 
+  // Idle apart from entries whose acks are held by the sockets
+  function automatic bit settled();
+    foreach (outstanding[i]) begin
+      dir_transaction t = outstanding[i];
+      if (t.finished()) continue;
+      if (t.snoops_seen < t.snoop_count() || t.acks_done()) return 1'b0;
+      if (!t.deferred && !(t.response_seen && (t.mem_seen || !t.has_mem))) return 1'b0;
+    end
+    return req_queue.size() == 0 && !req_valid && ack_plan.size() == 0 && !ack0_valid && !ack1_valid &&
+           deferred.size() == 0;
+  endfunction
+
+  task automatic wait_settled(int limit = 4000);
+    int waited = 0;
+    while (!settled() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    checks++;
+    if (!settled()) fail("requests did not settle while acknowledgments were held");
+    cycles(10);
+  endtask
+
+  // Two requests presented back to back
+  task automatic send_pair(bit [3:0] first_opcode, int first_socket, bit [29:0] first_line, bit [3:0] second_opcode,
+                           int second_socket, bit [29:0] second_line, output dir_transaction first,
+                           output dir_transaction second);
+    longint target = accepted + req_queue.size() + (req_valid ? 1 : 0) + 2;
+    send(first_opcode, first_socket, first_line);
+    send(second_opcode, second_socket, second_line);
+    wait_accepted(target);
+    first = outstanding[outstanding.size() - 2];
+    second = outstanding[outstanding.size() - 1];
+  endtask
+
+  function automatic int base_tag_in_bank(int start, int set, int bank);
+    int tag = start;
+    while (bank_of(line_at(tag, set), banks) != bank) tag++;
+    return tag;
+  endfunction
+
+  // A line of another bank, so that the request behind a miss has a different busy mask
+  function automatic bit [29:0] line_elsewhere(int start, int set, int bank);
+    int tag = start;
+    while (bank_of(line_at(tag, set), banks) == bank) tag++;
+    return line_at(tag, set);
+  endfunction
+
+  // In every bank the way under the victim pointer is busy, and the miss must skip it
+  task automatic busy_pointer_way_every_bank();
+    int set = 8'hA0;
+    for (int b = 0; b < banks; b++) begin
+      int base = base_tag_in_bank(6000, set, b);
+      int pointer;
+      bit [31:0] map;
+      bit [29:0] busy_line;
+      dir_transaction owner;
+      dir_transaction miss;
+      dir_transaction behind;
+      for (int j = 0; j < 4; j++) begin
+        send(RD_SHARED, 8 + j, same_bank_line(base, set, j));
+        send(RD_SHARED, 12 + j, same_bank_line(base, set, j));
+      end
+      wait_idle();
+      pointer = model.victim_pointer[b];
+      map = model.sharers[b][set][pointer];
+      busy_line = {model.line_tag[b][set][pointer], 8'(set)};
+      for (int k = 0; k < 32; k++) if (map[k]) socket_hold[k] = 1'b1;
+      send_last(RD_EXCL, 2, busy_line, owner);
+      wait_snoops(owner);
+      cycles(8);
+      send_pair(RD_SHARED, 3, same_bank_line(base, set, 4), RD_SHARED, 4, line_elsewhere(6100 + 7 * b, 8'hA1 + b, b),
+                miss, behind);
+      expect_true(miss.evicts && miss.victim_way != pointer && miss.victim_line != busy_line,
+                  $sformatf("reference model evicts the busy way %0d of bank %0d", pointer, b));
+      wait_finished(miss);
+      expect_true(!owner.response_seen, "owner completed while its acknowledgments were held");
+      for (int k = 0; k < 32; k++) if (map[k]) release_socket(k);
+      wait_idle();
+    end
+  endtask
+
+  // Three busy ways leave way 0 as the only victim. The busy entries accumulate, so every entry number
+  // up to 29 marks a busy way once.
+  task automatic three_busy_ways_every_bank();
+    int used = 0;
+    int round = 0;
+    socket_hold[16] = 1'b1;
+    socket_hold[17] = 1'b1;
+    while (used + 3 <= 30) begin
+      for (int b = 0; b < banks && used + 3 <= 30; b++) begin
+        int set = 8'hB0 + round;
+        int base = base_tag_in_bank(6300 + 50 * round, set, b);
+        dir_transaction miss;
+        dir_transaction behind;
+        send(RD_SHARED, 5, same_bank_line(base, set, 0));
+        send(RD_SHARED, 6, same_bank_line(base, set, 0));
+        for (int j = 1; j < 4; j++) begin
+          send(RD_SHARED, 16, same_bank_line(base, set, j));
+          send(RD_SHARED, 17, same_bank_line(base, set, j));
+        end
+        wait_settled();
+        for (int j = 1; j < 4; j++) send(RD_EXCL, 7, same_bank_line(base, set, j));
+        wait_settled();
+        send_pair(RD_SHARED, 3, same_bank_line(base, set, 4), RD_SHARED, 4, line_elsewhere(6600 + 7 * b, 8'hB8 + round, b),
+                  miss, behind);
+        wait_settled();
+        expect_true(miss.evicts && miss.victim_way == 0, $sformatf("reference model takes way %0d with ways 1 to 3 busy",
+                                                                   miss.victim_way));
+        checks++;
+        if (miss.response_cycle < 0 || miss.response_cycle - miss.accept_cycle > 40)
+          fail($sformatf("miss in bank %0d with three busy ways waited %0d cycles", b,
+                         miss.response_cycle - miss.accept_cycle));
+        used += 3;
+      end
+      round++;
+    end
+    check_tsb_in_use(used);
+    release_socket(16);
+    release_socket(17);
+    wait_idle();
+  endtask
+
+  // Invalidation sets with odd sockets only, even sockets only and both, back to back under snoop back-pressure
+  task automatic snoop_channels();
+    bit [31:0] maps[8] = '{32'h0000_00AA, 32'h0000_0055, 32'h0000_0F3C, 32'hAAAA_0000, 32'h5555_5554,
+                           32'h8000_0001, 32'hFFFF_FFFE, 32'h0000_0002};
+    bit [29:0] lines[8];
+    int owners[8];
+    foreach (maps[i]) begin
+      lines[i] = line_at(6800 + i, 8'hC8 + i);
+      for (int k = 0; k < 32; k++) if (maps[i][k]) send(RD_SHARED, k, lines[i]);
+      owners[i] = 0;
+      while (maps[i][owners[i]]) owners[i]++;
+    end
+    wait_idle();
+    ready_percent[2] = 35;
+    ready_percent[3] = 35;
+    foreach (maps[i]) send(RD_EXCL, owners[i], lines[i]);
+    foreach (maps[i]) send(RD_SHARED, (owners[i] + 1 + i) % 32, lines[i]);
+    foreach (maps[i]) send(RD_EXCL, (owners[i] + 2 + 3 * i) % 32, lines[i]);
+    wait_idle();
+    ready_percent[2] = 100;
+    ready_percent[3] = 100;
+  endtask
+
   task automatic test_directed();
     use_sockets(0, 23);
     ack_latency_min = 40;
@@ -1284,6 +1448,9 @@ module kalij_dir_tb;
     control_hold();
     dr1_sweep();
     dr2_busy_way();
+    busy_pointer_way_every_bank();
+    three_busy_ways_every_bank();
+    snoop_channels();
     drain_and_check_registers();
   endtask
 
@@ -1495,19 +1662,7 @@ module kalij_dir_tb;
   // RESETS ALONE IN MID-TRAFFIC
   // Each reset falls in a cycle whose input transfer has just been offered, so that a design which
   // still takes it with its ready already low is caught
-  task automatic core_reset_mid_traffic();
-    bit [31:0] data;
-    bit [1:0] status;
-    int waited = 0;
-
-    // entries left waiting for held acks must be gone after the reset
-    foreach (socket_pool[i]) socket_hold[socket_pool[i]] = 1'b1;
-    cycles(200);
-    do begin
-      @(negedge clk);
-      waited++;
-    end while (!(req_fired_last_edge && req_valid) && waited < 5000);
-    #(period_ns * 0.1);
+  task automatic core_reset_fall();
     rst_n = 1'b0;
     #0.002;
     checks++;
@@ -1521,18 +1676,14 @@ module kalij_dir_tb;
     foreach (by_tag[tag]) tags_before_reset[tag] = 1'b1;
     clear_core_scoreboard();
     for (int i = 0; i < 32; i++) socket_hold[i] = 1'b0;
-    if (!ack0_valid) ack_raw(0, 9, 2, 14'h0123);
     first_req_ready_cycle = -1;
     first_ack_ready_cycle = -1;
     first_req_accept_cycle = -1;
     first_ack_accept_cycle = -1;
-    cycles(20);
-    ring_access(RING_READ, REG_CONTROL, 0, data, status);
-    expect_equal(status, 1, "ring read status in core reset");
-    expect_equal(data, 0, "ring read data in core reset");
-    ring_access(RING_WRITE, REG_CONTROL, 1, data, status);
-    expect_equal(status, 1, "ring write status in core reset");
-    cycles(20);
+  endtask
+
+  // Requests and acks offered at the release must be taken in the first ready cycle
+  task automatic core_reset_rise(bit offered);
     @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;
@@ -1543,10 +1694,165 @@ module kalij_dir_tb;
     if (first_req_ready_cycle - reset_release_cycle < 256)
       fail($sformatf("req_ready rose %0d cycles after reset, before the 256-cycle initialization",
                      first_req_ready_cycle - reset_release_cycle));
-    expect_equal(first_req_accept_cycle, first_req_ready_cycle, "cycle of the first request after core reset");
-    expect_equal(first_ack_accept_cycle, first_ack_ready_cycle, "cycle of the first ack after core reset");
     checks++;
     if (first_ack_ready_cycle < reset_release_cycle) fail("ack0_ready rose before the core reset was released");
+    if (offered) begin
+      expect_equal(first_req_accept_cycle, first_req_ready_cycle, "cycle of the first request after core reset");
+      expect_equal(first_ack_accept_cycle, first_ack_ready_cycle, "cycle of the first ack after core reset");
+    end
+  endtask
+
+  task automatic core_reset_quiet();
+    @(negedge clk);
+    core_reset_fall();
+    cycles(20);
+    core_reset_rise(1'b0);
+  endtask
+
+  task automatic core_reset_mid_traffic();
+    bit [31:0] data;
+    bit [1:0] status;
+    int waited = 0;
+
+    // entries left waiting for held acks must be gone after the reset
+    foreach (socket_pool[i]) socket_hold[socket_pool[i]] = 1'b1;
+    cycles(200);
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(req_fired_last_edge && req_valid) && waited < 5000);
+    #(period_ns * 0.1);
+    core_reset_fall();
+    if (!ack0_valid) ack_raw(0, 9, 2, 14'h0123);
+    cycles(20);
+    ring_access(RING_READ, REG_CONTROL, 0, data, status);
+    expect_equal(status, 1, "ring read status in core reset");
+    expect_equal(data, 0, "ring read data in core reset");
+    ring_access(RING_WRITE, REG_CONTROL, 1, data, status);
+    expect_equal(status, 1, "ring write status in core reset");
+    cycles(20);
+    core_reset_rise(1'b1);
+  endtask
+
+  // Every TSB entry but one waits for held acks when the core reset falls. Afterwards the old lines must be
+  // served with no same-line wait, and every stale ack is dropped as "entry not waiting".
+  task automatic reset_full_tsb(bit with_victim);
+    int held = 20;
+    int requests = with_victim ? 30 : 31;
+    bit [29:0] lines[$];
+    bit [29:0] victim_set[5];
+    ack_plan_t stale[$];
+    dir_transaction after[$];
+    for (int i = 0; i < requests; i++) lines.push_back(line_at(5200 + i, 8'hC0 + i));
+    for (int j = 0; j < 5; j++) victim_set[j] = same_bank_line(5400, 8'hE8, j);
+    foreach (lines[i]) send(RD_SHARED, held, lines[i]);
+    if (with_victim) for (int j = 0; j < 4; j++) send(RD_SHARED, held, victim_set[j]);
+    wait_idle();
+
+    socket_hold[held] = 1'b1;
+    foreach (lines[i]) send(RD_EXCL, held + 1, lines[i]);
+    if (with_victim) begin
+      dir_transaction miss;
+      send_last(RD_SHARED, held + 2, victim_set[4], miss);
+      expect_true(miss.evicts, "the last request before the core reset evicts");
+      lines.push_back(miss.victim_line);
+    end
+    for (int waited = 0; held_acks.size() < 31 && waited < 3000; waited++) @(posedge clk);
+    expect_equal(held_acks.size(), 31, "acknowledgments held before the core reset");
+    cycles(10);
+    check_tsb_in_use(31);
+    stale = held_acks;
+
+    @(negedge clk);
+    core_reset_fall();
+    cycles(20);
+    core_reset_rise(1'b0);
+    check_tsb_in_use(0);
+
+    foreach (lines[i]) begin
+      dir_transaction t;
+      send_last(RD_SHARED, held + 3, lines[i], t);
+      after.push_back(t);
+    end
+    wait_idle(2000);
+    foreach (after[i]) begin
+      checks++;
+      if (after[i].response_cycle < 0 || after[i].response_cycle - after[i].accept_cycle > 40)
+        fail($sformatf("line 0x%0h held before the core reset waited %0d cycles after it", after[i].request.line,
+                       after[i].response_cycle - after[i].accept_cycle));
+    end
+
+    foreach (stale[i]) begin
+      ack_t a = stale[i].data;
+      ack_raw(i % 2, a.entry, a.socket, a.line);
+    end
+    cycles(60);
+    check_register(REG_PROTO_COUNT);
+    check_register(REG_PROTO_LOG);
+    check_register(REG_STATUS);
+  endtask
+
+  // Snoops still in the first invalidation slot when a short core reset falls must never be sent. The
+  // reset is kept to a few cycles because the expander keeps emptying its slots while it is held.
+  task automatic reset_with_snoops_queued();
+    bit [29:0] line = line_at(5600, 8'hE0);
+    dir_transaction t;
+    core_reset_quiet();
+    for (int k = 0; k < 32; k++) if (k != 22) send(RD_SHARED, k, line);
+    wait_idle();
+    ready_force_low[2] = 1'b1;
+    ready_force_low[3] = 1'b1;
+    send_last(RD_EXCL, 22, line, t);
+    cycles(40);
+    expect_equal(t.snoops_seen, 0, "snoops sent with snp0_ready and snp1_ready low");
+    @(negedge clk);
+    core_reset_fall();
+    cycles(3);
+    ready_force_low[2] = 1'b0;
+    ready_force_low[3] = 1'b0;
+    core_reset_rise(1'b0);
+    cycles(100);
+    send_wait(RD_EXCL, 22, line);
+  endtask
+
+  task automatic core_reset_directed();
+    use_sockets(0, 31);
+    ack_latency_min = 4;
+    ack_latency_max = 12;
+    ack_channel_mode = 1;
+    reset_with_snoops_queued();
+    reset_full_tsb(1'b0);
+    reset_full_tsb(1'b1);
+  endtask
+
+  // A register access that the node holds when the ring reset falls is lost. ring_out_ready is held low
+  // so that a response already made cannot leave before the reset.
+  task automatic ring_reset_lost_access(int delay, bit out_blocked);
+    ring_packet_t p = '0;
+    int id = ring_next_id++;
+    p.kind = RING_READ;
+    p.address = REG_CE_COUNT;
+    ring_idle();
+    if (out_blocked) ready_force_low[4] = 1'b1;
+    ring_queue.push_back(p);
+    ring_queue_id.push_back(id);
+    do @(negedge ring_clk); while (!ring_fired_last_edge);
+    repeat (delay) @(negedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b0;
+    #0.002;
+    checks++;
+    if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0) fail("ring_in_ready or ring_out_valid did not fall with ring_rst_n");
+    last_ring_stall = 1'b0;
+    ring_expect.delete();
+    repeat (6) @(posedge ring_clk);
+    #4.0;
+    ring_rst_n = 1'b1;
+    ready_force_low[4] = 1'b0;
+    repeat (80) @(posedge ring_clk);
+    checks++;
+    if (ring_results.exists(id)) fail($sformatf("ring read taken %0d cycles before the ring reset was answered", delay));
+    check_register(REG_CE_COUNT);
   endtask
 
   task automatic ring_reset_mid_traffic();
@@ -1595,6 +1901,12 @@ module kalij_dir_tb;
     cycles(1500);
     ring_random = 1'b0;
     ring_idle();
+    drain_and_check_registers();
+    if (core) core_reset_directed();
+    else begin
+      int delays[6] = '{0, 1, 3, 8, 20, 1};
+      foreach (delays[i]) ring_reset_lost_access(delays[i], i < 5);
+    end
     drain_and_check_registers();
   endtask
 
@@ -1679,6 +1991,15 @@ module kalij_dir_tb;
     check_register(REG_PROTO_LOG);
     check_register(REG_PROTO_COUNT);
 
+    // PROTO_COUNT saturates at 0xFFFF, two stray acks a cycle
+    for (int i = 0; i < 32800; i++) ack_raw(i % 2, free_entry(3), 9, 14'h1555);
+    while (ack_plan.size() != 0 || ack0_valid || ack1_valid) @(posedge clk);
+    cycles(10);
+    check_register(REG_PROTO_COUNT);
+    check_register(REG_PROTO_LOG);
+    write_register(REG_PROTO_COUNT, 0);
+    check_register(REG_PROTO_COUNT);
+
     // random traffic with acks spread over both channels
     setup_random_pools();
     ack_latency_min = 1;
@@ -1724,6 +2045,274 @@ module kalij_dir_tb;
     drain_and_check_registers();
   endtask
 
+  // PROTOCOL MODEL COUNTEREXAMPLES
+  // Sockets A, B and C are 1, 2 and 4, so the snoops use both channels. Each case has a set of its own.
+  localparam int SOCKET_A = 1;
+  localparam int SOCKET_B = 2;
+  localparam int SOCKET_C = 4;
+
+  function automatic bit rsp_waiting_for(dir_transaction t);
+    return rsp_valid && !rsp_ready && rsp_data == t.response;
+  endfunction
+
+  function automatic void expect_after(longint later, longint earlier, string what);
+    checks++;
+    if (later < 0 || earlier < 0 || later <= earlier)
+      fail($sformatf("%s: cycle %0d is not after cycle %0d", what, later, earlier));
+  endfunction
+
+  // Fill a set with one sharer a line, then drop the line under the victim pointer so that the next miss
+  // takes the last invalid way while the pointer is on it
+  task automatic grant_overtaken_by_back_invalidation(int set);
+    int base = 7000;
+    int bank = bank_of(line_at(base, set), banks);
+    bit [29:0] x = same_bank_line(base, set, 0);
+    bit [29:0] y = same_bank_line(base, set, 1);
+    int pointer;
+    dir_transaction a;
+    dir_transaction b;
+    dir_transaction c;
+    for (int j = 2; j < 6; j++) send(RD_SHARED, 10 + j, same_bank_line(base, set, j));
+    wait_idle();
+    pointer = model.victim_pointer[bank];
+    send_wait(EVICT_CLEAN, 10 + 2 + pointer, {model.line_tag[bank][set][pointer], 8'(set)});
+
+    ready_force_low[0] = 1'b1;
+    send_last(RD_SHARED, SOCKET_A, x, a);
+    cycles(30);
+    expect_true(a.way == pointer, "RdShared X takes the way under the victim pointer");
+    expect_true(rsp_waiting_for(a) && a.mem_seen, "GntShared X to A is waiting at the port and its Read has left");
+
+    send_last(RD_SHARED, SOCKET_B, y, b);
+    wait_snoops(b);
+    expect_true(b.evicts && b.victim_line == x && b.snoop_targets == (32'b1 << SOCKET_A),
+                "RdShared Y evicts X with a SnpBackInv to A");
+    cycles(20);
+    expect_true(b.mem_seen, "B's Read left at once");
+
+    send_last(RD_EXCL, SOCKET_C, x, c);
+    cycles(100);
+    expect_true(!c.response_seen && !c.mem_seen && b.acks_delivered == 0,
+                "C is not served and A holds the SnpBackInv while its grant waits");
+
+    ready_force_low[0] = 1'b0;
+    wait_finished(c);
+    wait_idle();
+    expect_after(b.last_ack_cycle, a.response_cycle, "A acknowledges only after its GntShared");
+    expect_after(c.response_cycle, b.last_ack_cycle, "C's GntExcl follows A's acknowledgment");
+    expect_after(c.mem_cycle, b.last_ack_cycle, "C's Read follows A's acknowledgment");
+    expect_equal(c.response[3:0], GNT_EXCL, "C's response opcode");
+  endtask
+
+  // A reads X while A's grant waits at the port. A must hold the SnpDown until that grant arrives.
+  task automatic down_held_until_grant(bit [29:0] x, int reader, dir_transaction grant, string grant_name,
+                                       output dir_transaction t);
+    send_last(RD_SHARED, reader, x, t);
+    wait_snoops(t);
+    expect_true(t.snoop_targets == (32'b1 << SOCKET_A) && t.snoops[0][1:0] == SNP_DOWN, "SnpDown X to A");
+    cycles(80);
+    expect_true(t.acks_delivered == 0 && !t.mem_seen, $sformatf("A holds the SnpDown until its %s", grant_name));
+    ready_force_low[0] = 1'b0;
+    wait_finished(t);
+    wait_idle();
+    expect_after(t.last_ack_cycle, grant.response_cycle, $sformatf("A acknowledges only after its %s", grant_name));
+    expect_after(t.response_cycle, t.last_ack_cycle, "GntShared follows A's acknowledgment");
+    expect_after(t.mem_cycle, t.last_ack_cycle, "the Read follows A's acknowledgment");
+  endtask
+
+  task automatic upgrade_overtaken_by_down(int set);
+    bit [29:0] x = line_at(7100, set);
+    dir_transaction up;
+    dir_transaction b;
+    send_wait(RD_SHARED, SOCKET_A, x);
+    ready_force_low[0] = 1'b1;
+    send_last(UPGRADE, SOCKET_A, x, up);
+    cycles(30);
+    expect_true(rsp_waiting_for(up) && up.response[3:0] == GNT_UPGRADE && !up.has_mem,
+                "GntUpgrade to A at once with no Read");
+    down_held_until_grant(x, SOCKET_B, up, "GntUpgrade", b);
+  endtask
+
+  task automatic upgrade_loses_copy(int set);
+    bit [29:0] x = line_at(7200, set);
+    dir_transaction b;
+    dir_transaction up;
+    dir_transaction c;
+    int waited = 0;
+    send_wait(RD_SHARED, SOCKET_A, x);
+    socket_hold[SOCKET_A] = 1'b1;
+    send_last(RD_EXCL, SOCKET_B, x, b);
+    wait_snoops(b);
+    send_last(UPGRADE, SOCKET_A, x, up);
+    cycles(10);
+    release_socket(SOCKET_A);
+
+    while (!b.response_seen && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    ready_force_low[0] = 1'b1;
+    expect_true(b.response_seen && b.mem_seen, "B's GntExcl and Read after A answered the SnpInv");
+    expect_true(up.response[3:0] == GNT_EXCL && up.has_mem && up.snoop_targets == (32'b1 << SOCKET_B),
+                "A's Upgrade is served as a read for ownership with a SnpInv to B");
+    wait_snoops(up);
+    for (waited = 0; !up.acks_done() && waited < 2000; waited++) @(posedge clk);
+    cycles(20);
+    expect_true(up.acks_done() && rsp_waiting_for(up), "A's GntExcl waits at the port after B's acknowledgment");
+    down_held_until_grant(x, SOCKET_C, up, "GntExcl", c);
+  endtask
+
+  task automatic writeback_crosses_down(int set);
+    bit [29:0] x = line_at(7300, set);
+    dir_transaction b;
+    dir_transaction wb;
+    dir_transaction up;
+    send_wait(RD_EXCL, SOCKET_A, x);
+    send_pair(RD_SHARED, SOCKET_B, x, WB_DIRTY, SOCKET_A, x, b, wb);
+    wait_idle();
+    expect_true(b.snoop_targets == (32'b1 << SOCKET_A) && b.snoops[0][1:0] == SNP_DOWN, "SnpDown X to A");
+    expect_after(b.response_cycle, b.last_ack_cycle, "B's GntShared follows A's acknowledgment");
+    expect_true(wb.response[3:0] == WB_ACK && !wb.has_mem && wb.snoop_count() == 0, "WbAck to A and no Write");
+
+    send_last(UPGRADE, SOCKET_B, x, up);
+    wait_finished(up);
+    expect_true(up.response[3:0] == GNT_UPGRADE && up.snoop_count() == 0, "GntUpgrade to B with no snoop to A");
+    wait_idle();
+  endtask
+
+  // Fill a set with two sharers a line, then hold the acks of the sharers under the victim pointer
+  task automatic fill_and_hold_pointer_way(int base, int set, output int pointer, output bit [29:0] line,
+                                           output bit [31:0] map);
+    int bank = bank_of(line_at(base, set), banks);
+    for (int j = 0; j < 4; j++) begin
+      send(RD_SHARED, 10 + j, same_bank_line(base, set, j));
+      send(RD_SHARED, 14 + j, same_bank_line(base, set, j));
+    end
+    wait_idle();
+    pointer = model.victim_pointer[bank];
+    line = {model.line_tag[bank][set][pointer], 8'(set)};
+    map = model.sharers[bank][set][pointer];
+    hold_sharers(map, 1'b1);
+  endtask
+
+  task automatic hold_sharers(bit [31:0] map, bit hold);
+    for (int k = 0; k < 32; k++) if (map[k]) begin
+      if (hold) socket_hold[k] = 1'b1;
+      else release_socket(k);
+    end
+  endtask
+
+  task automatic victim_line_requested(int set);
+    int base = 7400;
+    int pointer;
+    bit [29:0] victim;
+    bit [31:0] map;
+    dir_transaction a;
+    dir_transaction c;
+    fill_and_hold_pointer_way(base, set, pointer, victim, map);
+    send_pair(RD_SHARED, SOCKET_A, same_bank_line(base, set, 4), RD_SHARED, SOCKET_C, victim, a, c);
+    wait_snoops(a);
+    expect_true(a.evicts && a.victim_line == victim, "A's miss evicts V");
+    cycles(150);
+    expect_true(a.response_seen && !c.response_seen && !c.mem_seen, "C waits while V's back-invalidation is open");
+    hold_sharers(map, 1'b0);
+    wait_finished(c);
+    wait_idle();
+    expect_after(c.response_cycle, a.last_ack_cycle, "GntShared V follows the last acknowledgment for V");
+    expect_after(c.mem_cycle, a.last_ack_cycle, "the Read for V follows the last acknowledgment for V");
+  endtask
+
+  task automatic busy_way_behind_hit(int set, bit later);
+    int base = later ? 7600 : 7500;
+    int pointer;
+    bit [29:0] y;
+    bit [31:0] map;
+    dir_transaction b;
+    dir_transaction m;
+    fill_and_hold_pointer_way(base, set, pointer, y, map);
+    if (later) begin
+      send_last(RD_EXCL, SOCKET_B, y, b);
+      wait_snoops(b);
+      cycles(40);
+      send_last(RD_SHARED, SOCKET_C, same_bank_line(base, set, 4), m);
+    end else send_pair(RD_EXCL, SOCKET_B, y, RD_SHARED, SOCKET_C, same_bank_line(base, set, 4), b, m);
+    wait_finished(m);
+    expect_true(m.evicts && m.victim_way != pointer && m.victim_line != y, "the miss evicts a way other than Y's");
+    expect_true(!b.response_seen, "B is not served before its acknowledgments");
+    hold_sharers(map, 1'b0);
+    wait_finished(b);
+    wait_idle();
+    expect_after(b.response_cycle, b.last_ack_cycle, "B's GntExcl follows its acknowledgments");
+  endtask
+
+  // Every way busy: the miss waits at issue until one way is freed, then takes that way
+  task automatic all_ways_busy(int set);
+    int base = 7700;
+    int bank = bank_of(line_at(base, set), banks);
+    int freed_way = 2;
+    dir_transaction owners[4];
+    dir_transaction m;
+    for (int j = 0; j < 4; j++) send(RD_SHARED, 16 + j, same_bank_line(base, set, j));
+    wait_idle();
+    for (int j = 0; j < 4; j++) socket_hold[16 + j] = 1'b1;
+    for (int j = 0; j < 4; j++) send_last(RD_EXCL, 7, same_bank_line(base, set, j), owners[j]);
+    wait_settled();
+
+    // The model decides the victim at acceptance, so it is told now which way will be freed first
+    model.complete(owners[freed_way].seq);
+    send_last(RD_SHARED, SOCKET_C, same_bank_line(base, set, 4), m);
+    cycles(150);
+    expect_true(!m.response_seen && !m.mem_seen, "a miss into a set with four busy ways waits at issue");
+    release_socket(16 + freed_way);
+    wait_finished(m);
+    expect_true(m.evicts && m.victim_way == freed_way, "the miss takes the way that was freed");
+    expect_after(m.response_cycle, owners[freed_way].response_cycle, "the miss is served after the way is freed");
+    for (int j = 0; j < 4; j++) release_socket(16 + j);
+    wait_idle();
+  endtask
+
+  // An ack for an entry whose counter is zero while its completion waits for queue room
+  task automatic ack_while_completion_waits(int set);
+    bit [29:0] d = line_at(7800, set);
+    dir_transaction t;
+    send_wait(RD_SHARED, 5, d);
+    socket_hold[5] = 1'b1;
+    send_last(RD_EXCL, 6, d, t);
+    wait_snoops(t);
+    ready_force_low[0] = 1'b1;
+    for (int i = 0; i < 8; i++) send(RD_SHARED, 8 + i, line_at(7900 + i, set + 1 + i));
+    cycles(80);
+    release_socket(5);
+    for (int waited = 0; !t.acks_done() && waited < 1000; waited++) @(posedge clk);
+    cycles(10);
+    expect_true(!t.response_seen, "completion left while rsp_ready was low");
+    ack_raw(1, t.entry, 5, d[13:0]);
+    cycles(20);
+    check_register(REG_PROTO_COUNT);
+    check_register(REG_PROTO_LOG);
+    ready_force_low[0] = 1'b0;
+    wait_idle();
+    write_register(REG_PROTO_LOG, 0);
+    write_register(REG_PROTO_COUNT, 0);
+  endtask
+
+  task automatic test_protocol();
+    use_sockets(0, 31);
+    ack_latency_min = 8;
+    ack_latency_max = 8;
+    ack_channel_mode = 1;
+    grant_overtaken_by_back_invalidation(8'h31);
+    upgrade_overtaken_by_down(8'h32);
+    upgrade_loses_copy(8'h33);
+    writeback_crosses_down(8'h34);
+    victim_line_requested(8'h35);
+    busy_way_behind_hit(8'h36, 1'b0);
+    busy_way_behind_hit(8'h37, 1'b1);
+    all_ways_busy(8'h38);
+    ack_while_completion_waits(8'h40);
+    drain_and_check_registers();
+  endtask
+
   // MAIN
   initial begin
     power_on();
@@ -1746,6 +2335,7 @@ module kalij_dir_tb;
       "acks": test_acks();
       "backpressure": test_backpressure();
       "random": test_random();
+      "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
