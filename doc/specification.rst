@@ -260,3 +260,53 @@ and the clock tree frozen. It moves the request input budget to 556 ps and the s
 memory command pins to the notch's north-facing edge, adding or moving at most 3% of standard cells. The base layout is made for
 it from the start. The memory command output registers sit at the inner corner of the L, the request input and snoop output
 paths keep at least 120 ps of slack in the base sign-off, and the rows near the north-facing edge keep room for new buffers.
+
+Verification
+------------
+
+The testbench (``tb/kalij_dir_tb.sv``) and its reference model (``model/kalij_dir_ref.sv``) were written from the interface
+document alone, by an engineer who did not write the RTL. The model predicts every response, memory command and snoop set
+and each line's directory state, and the bench's sockets keep their own cache state, answer every snoop as the interface
+requires and check that no line ever has two owners or an owner beside sharers. Every output's lane parity is checked. The
+sign-off command runs twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - interleaved traffic, one request a cycle on consecutive lines across four tag steps; prints the throughput figure
+   * - ``test=directed``
+     - every register, ring forwarding, ``CONTROL.hold``, the DR-1 timing at gaps of 1 to 8 cycles, DR-2, victim choice
+       and busy-way skips in every bank
+   * - ``test=ecc``, ``test=ecc_sweep``
+     - DR-3: 1-bit and 2-bit errors through ECC_INJECT, counters and logs, the partner of an uncorrectable way, status
+       bit 3, Nack for no way; the sweep flips every bit of every way of every bank
+   * - ``test=evict``
+     - the rate under evictions with sharers against ``30 / (13 + R)``
+   * - ``test=core_reset``, ``test=ring_reset``
+     - DR-8: each reset alone in mid-traffic, readies falling with the pin, nothing taken in reset, a transfer in the first
+       ready cycle, TSB entries and ring requests cleared
+   * - ``test=acks``
+     - acknowledgment errors of each kind, two in one cycle, counter saturation
+   * - ``test=protocol``
+     - the counterexamples of the protocol models, with sockets that follow the interface's snoop rules
+   * - ``test=backpressure``
+     - random and long back-pressure on every output
+   * - ``test=random`` (two seeds)
+     - mixed traffic from several sockets on a few sets, so that lines collide, sets overflow and lines are evicted
+
+Coverage over all runs is 100% of lines and 99.6% of branches. Of the mutants that sign-off draws, the bench catches 29 of
+30 and 19 of 20 in control logic (draw 1), and 27 and 19 with another draw. Two survivors of draw 1 are left, each studied:
+
+- ``u_ring_reset.reset`` stuck at 0 reaches only the ring node's release guard, which holds off a new handshake until a
+  late acknowledge has gone. At 900 MHz against 100 MHz that acknowledge falls before the node can take a new packet, so no
+  port shows the difference.
+- An inverted ``address_allocate`` in bank 1 flips the flag every cycle, so it is right again when the lookup samples it two
+  edges after issue. Only lookups to one bank in consecutive cycles would show it, and the issue rules forbid those (the
+  bank's ``lookup_spacing`` assertion checks it).
+
+Known gaps of the bench: random traffic never sends a miss that needs a victim into a set with a busy way (only directed
+cases do), data values are checked as ordering (a read's memory command leaves after the acknowledgment of the dirty copy),
+and the "served at once" checks after a reset are latency bounds of 40 cycles.
