@@ -22,7 +22,8 @@ has not been declared. The figures below come from commit FIGURES_COMMIT.
 | Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,361 logic cells at 7 banks | runs/first_synthesis.rst |
 | Placed setup slack at SS, `clk` | within 5% of 1.111 ns (-56 ps) for the trial netlist | -36.3 ps (TNS -515 ps), before any repair | runs/trial_floorplan.rst |
 | Utilization over the L core | 52% at the floorplan | 51.9% | runs/trial_floorplan.rst |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (draw 1) | `make function` |
+| Coverage | 90% of lines and of branches | 100% and 99.6% | `make function` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (draw 1); 27 and 19 (draw 2) | `make function` |
 | Core clock 900 MHz, skew within 80 ps | | not measured (no clock tree yet) | |
 | SLVT share | at most 25% of cells | 17.2% after synthesis | runs/first_synthesis.rst |
 | Static IR drop | 3% per rail | not measured | |
@@ -51,8 +52,9 @@ Verilog, and the sign-off command `signoff`, which judges every result. `make mo
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, then synthesis, floorplan and global placement with their checks, sign-off's early run and the floorplan check, and the floorplan check's own bad cases |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, then synthesis, floorplan and global placement with their checks, sign-off's early run and the floorplan check, and the floorplan check's own bad cases |
 | `make bench` | sign-off's design and bench checks alone |
+| `make function` | sign-off's design, bench, coverage and mutant checks |
 | `make model` | both Murphi models and their broken cases (outside CI, about 10 minutes) |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changed |
 
