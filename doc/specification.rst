@@ -235,7 +235,31 @@ Power grid
 
 M1 and M2 carry the rails, M7 straps run every 5.4 um, and an M8 and M9 mesh of 1.6 um straps on a 12.96 um pitch covers
 the whole L. Over the SRAMs and register files a macro grid of M5 straps meets their M4 supply bars and reaches the M7 straps
-over M6. The denser mesh over the SRAM rows, the bump feed points and the drop budget per layer group are still to come.
+over M6. The SRAM rows draw about 2.2 W/mm2 from the macros alone, so the mesh is denser over them. The grid script finds
+each row as the bounding box of the 256x128 SRAMs that share a lower edge and adds a second VDD and VSS pair of 1.2 um M8
+and M9 straps in the middle of every gap of the mesh, which halves its pitch over the rows to 6.48 um. Every strap stays
+inside the L.
+
+Static drop is judged with the supply fed at the chip's bumps, each rail on a 50 um pitch, and each bump is modelled as feed
+points across its 16 um pad on the M9 straps of its net. The SRAMs count at 4 mW (256x128) and 1.5 mW (32x46) each. The 3%
+limit per rail is shared with the chip, because their drops add. We give 1% to the chip above the bumps and 2% (12.6 mV at
+0.63 V) to the block, split by layer group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer group
+     - Budget
+   * - Mesh (M8, M9 and their vias down to M7)
+     - 0.6% (3.8 mV)
+   * - Straps (M3 to M7 and the via stacks down to M2)
+     - 0.6% (3.8 mV)
+   * - Rails (M1, M2 and the cells' vias)
+     - 0.8% (5.0 mV)
+
+The share of a group is the drop that goes away when that group is made ideal, and the estimate at placement checks it. Over
+the SRAM rows the whole drop is within the block's 2%. In the control quarter single placement buffers on the rails still
+exceed it (run record "Power grid at placement").
 
 Budgets
 -------

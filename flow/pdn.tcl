@@ -29,3 +29,66 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 # The default via arrays between M6 and M7 break the V6 spacing rule, so their cuts are spread.
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# SRAM ROWS
+# The rows are the bounding boxes of the 256x128 SRAMs that share a lower edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  set edge [$box yMin]
+  if {[dict exists $rows $edge]} {
+    lassign [dict get $rows $edge] x_low y_low x_high y_high
+    dict set rows $edge [list [expr {min($x_low, [$box xMin])}] $y_low [expr {max($x_high, [$box xMax])}] [$box yMax]]
+  } else {
+    dict set rows $edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+dict for {edge row} $rows {
+  puts "SRAM row: [join [lmap value $row {format %.3f [expr {$value / double($dbu)}]}]] um"
+}
+
+# BLOCKAGES OUTSIDE THE ROWS
+# A core grid covers the whole core, so M8 and M9 are blocked everywhere but over the rows while the
+# extra straps are drawn. The die is cut into bands at the row edges, and every band is blocked outside its rows.
+set die [$block getDieArea]
+set edges [list [$die yMin] [$die yMax]]
+dict for {edge row} $rows { lappend edges [lindex $row 1] [lindex $row 3] }
+set edges [lsort -integer -unique $edges]
+set blocked {}
+foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+  set x [$die xMin]
+  foreach row [lsort -integer -index 0 [dict values $rows]] {
+    lassign $row row_x_low row_y_low row_x_high row_y_high
+    if {$row_y_low >= $high || $row_y_high <= $low} continue
+    if {$row_x_low > $x} { lappend blocked [list $x $low $row_x_low $high] }
+    set x $row_x_high
+  }
+  if {$x < [$die xMax]} { lappend blocked [list $x $low [$die xMax] $high] }
+}
+set blockages {}
+foreach layer {M8 M9} {
+  foreach box $blocked {
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box]
+  }
+}
+
+# EXTRA MESH OVER THE ROWS
+# A second VDD and VSS pair of M8 and M9 straps sits in the middle of each 8.16 um gap of the core grid, so the
+# mesh pitch over the rows is 6.48 um. pdngen keeps a new strap 2 um from a drawn strap of the other net, so the
+# extra straps are 1.2 um wide and stand 2.04 um off the core grid's. At 1.6 um they are silently left out.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name sram_rows -voltage_domains CORE
+add_pdn_stripe -grid sram_rows -layer M8 -width 1.2 -spacing 1.68 -pitch 12.96 -offset 8.64
+add_pdn_stripe -grid sram_rows -layer M9 -width 1.2 -spacing 1.68 -pitch 12.96 -offset 8.64
+add_pdn_connect -grid sram_rows -layers {M7 M8}
+add_pdn_connect -grid sram_rows -layers {M8 M9} -cut_pitch 0.114
+pdngen
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+
+# The flow runs pdngen once more after this script, which then has nothing left to build.
+pdngen -reset

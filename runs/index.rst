@@ -31,3 +31,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - -
      - 8,785
+   * - power_grid (denser mesh over the SRAM rows, drop estimate)
+     - global placement
+     - -36.3
+     - -515.0
+     - -
+     - -
+     - -
+     - -
