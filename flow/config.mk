@@ -57,7 +57,21 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE AND REPAIR
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scan_output_gate.tcl
+
+# DETAILED ROUTE
+# A run that still has violations after 30 iterations is not converging, so it stops there.
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl

@@ -1,0 +1,89 @@
+# Usage: CLOCK_SKEW_ODB=4_cts.odb CLOCK_SKEW_CORNER=slow|fast [CLOCK_SKEW_EDIT=case.tcl] openroad -exit clock_skew.tcl
+# Run through the flow's `run` target, which provides the platform's library lists and the SDC path.
+set corner $::env(CLOCK_SKEW_CORNER)
+set limit 80.0
+
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(CLOCK_SKEW_ODB)
+if {[info exists ::env(CLOCK_SKEW_EDIT)]} {
+  source $::env(CLOCK_SKEW_EDIT)
+}
+set ::clock_tree_built 1
+read_sdc $::env(KALIJ_SDC)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# SINKS OF THE CORE CLOCK
+# Every flop and macro clock pin that clk reaches through buffers, inverters and clock gates. The tree's dummy
+# loads (inverters with no output) are passed over.
+set sinks {}
+set gates 0
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match SDFH* $name] || [string match DFF* $name]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name]} {
+      if {[string match ICG* $name]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        incr gates
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    } else {
+      puts "clock_skew: FAIL clk reaches [$inst getName] ($name)"
+      exit 1
+    }
+  }
+}
+if {![llength $sinks]} {
+  puts "clock_skew: FAIL no sinks on clk"
+  exit 1
+}
+
+# LATENCY AND SKEW
+# Late rise arrivals at the sinks, from the clock port, with the SDC's derates.
+set latest -1e9
+set earliest 1e9
+set total 0.0
+set macro_latest -1e9
+set macro_earliest 1e9
+foreach sink $sinks {
+  set arrival [get_property [get_pins $sink] arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
+    puts "clock_skew: FAIL no arrival at $sink"
+    exit 1
+  }
+  set total [expr {$total + $arrival}]
+  if {$arrival > $latest} { set latest $arrival; set latest_sink $sink }
+  if {$arrival < $earliest} { set earliest $arrival; set earliest_sink $sink }
+  if {[[[$block findInst [file dirname $sink]] getMaster] isBlock]} {
+    set macro_latest [expr {max($macro_latest, $arrival)}]
+    set macro_earliest [expr {min($macro_earliest, $arrival)}]
+  }
+}
+set skew [expr {$latest - $earliest}]
+
+puts [format "clock_skew: corner %s, %d sinks behind %d clock gates" $corner [llength $sinks] $gates]
+puts [format "clock_skew: insertion delay min %.1f mean %.1f max %.1f ps" $earliest [expr {$total / [llength $sinks]}] $latest]
+puts [format "clock_skew: SRAM and register file clock pins %.1f to %.1f ps" $macro_earliest $macro_latest]
+puts [format "clock_skew: earliest %s, latest %s" $earliest_sink $latest_sink]
+if {$skew > $limit} {
+  puts [format "clock_skew: FAIL skew %.1f ps over %.0f ps" $skew $limit]
+  exit 1
+}
+puts [format "clock_skew: PASS skew %.1f ps within %.0f ps" $skew $limit]

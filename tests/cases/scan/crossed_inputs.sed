@@ -1,0 +1,1 @@
+s/\.A(scan_in\[5\])/.A(scan_in[6])/
