@@ -39,3 +39,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - -
      - -
      - -
+   * - scan_and_clock_tree
+     - clock tree, post-tree repair (hold repair stopped by its buffer cap)
+     - +0.2
+     - -
+     - -49.9
+     - -
+     - -
+     - -

@@ -11,9 +11,12 @@ L-shaped outline with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ## Status
 
-The RTL, testbench, protocol models, constraints and the flow through global placement are in place. The clock tree,
-routing, GDS, the full sign-off run and the revised floorplan's ECO are not done yet, so nothing is signed off. RTL freeze
-has not been declared. The figures below come from commit FIGURES_COMMIT.
+The RTL, testbench, protocol models, constraints and the flow through global placement are in place and run in CI. Scan
+chains are stitched and the clock tree is built, but hold repair after the tree does not yet close (the acknowledgment input
+registers are clocked 65 ps after the mean arrival), so routing, the GDS, the full sign-off run and the revised floorplan's
+ECO are not done, and nothing is signed off. RTL freeze has not been declared. The figures below come from the runs recorded
+in `runs/` on the RTL of commit 7086327 and later (RTL changes after it are the WbDirty row and the ring reset gating, which
+do not move the counts); each row names its run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -24,9 +27,10 @@ has not been declared. The figures below come from commit FIGURES_COMMIT.
 | Utilization over the L core | 52% at the floorplan | 51.9% | runs/trial_floorplan.rst |
 | Coverage | 90% of lines and of branches | 100% and 99.6% | `make function` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (draw 1); 27 and 19 (draw 2) | `make function` |
-| Core clock 900 MHz, skew within 80 ps | | not measured (no clock tree yet) | |
+| Core clock skew | within 80 ps | 70.2 ps at SS after the trim step, before repair | runs/scan_and_clock_tree.rst |
+| Hold after the tree | no negative slack | -49.9 ps (acknowledgment inputs), repair stalls | runs/scan_and_clock_tree.rst |
 | SLVT share | at most 25% of cells | 17.2% after synthesis | runs/first_synthesis.rst |
-| Static IR drop | 3% per rail | not measured | |
+| Static IR drop | 3% per rail | estimate at placement: 3.24% (VDD), 3.06% (VSS) | runs/power_grid.rst |
 | Both revisions signed off | SIGNOFF PASS | not run | |
 
 The open items, each with its reason, are listed in `signoff/pending`.
@@ -57,5 +61,6 @@ Verilog, and the sign-off command `signoff`, which judges every result. `make mo
 | `make function` | sign-off's design, bench, coverage and mutant checks |
 | `make model` | both Murphi models and their broken cases (outside CI, about 10 minutes) |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changed |
+| `make cts`, `make route`, `make finish` | the stages after placement, with the skew check and the scan shift simulation (not yet run through) |
 
 The build folder is `build/`. CI runs `.ci/run`, which calls `make ci`.
