@@ -15,8 +15,8 @@ The RTL, testbench, protocol models, constraints and the flow through global pla
 chains are stitched and the clock tree is built, but hold repair after the tree does not yet close (the acknowledgment input
 registers are clocked 65 ps after the mean arrival), so routing, the GDS, the full sign-off run and the revised floorplan's
 ECO are not done, and nothing is signed off. RTL freeze has not been declared. The figures below come from the runs recorded
-in `runs/` on the RTL of commit 7086327 and later (RTL changes after it are the WbDirty row and the ring reset gating, which
-do not move the counts); each row names its run.
+in `runs/`, each named in its row. The RTL has not changed since commit c172997, and a CI run on commit c20a399
+reproduced the placed slack (-36.3 ps, TNS -515 ps); the cell counts of the first synthesis come from an earlier RTL.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
