@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=directed",
       "+test=ecc",
-      "+test=ecc_sweep",
+      "+test=ecc_sweep,inject_race",
       "+test=evict",
       "+test=core_reset,core_reset_acks",
       "+test=ring_reset,reset_ready",

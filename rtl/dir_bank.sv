@@ -343,34 +343,26 @@ module dir_bank #(
   assign merged_row = write_way[0] ? {new_code, write_partner} : {write_partner, new_code};
 
   // ERROR INJECTION
-  // The flip is held off after it has been applied until the arm bit is seen low, so a slow
-  // clear of the arm bit cannot inject twice.
-  logic inject_spent;
   logic inject_apply;
   code_t inject_mask;
   logic [ROW_W-1:0] inject_row;
 
-  assign inject_apply = write_hit && inject.arm && !inject_spent && (inject.bank == BANK_W'(INDEX))
-                        && (inject.way[1] == write_way[1]);
+  assign inject_apply = write_hit && inject.arm && (inject.bank == BANK_W'(INDEX)) && (inject.way[1] == write_way[1]);
   assign inject_mask = (code_t'(1) << inject.first_bit) | (code_t'(1) << inject.second_bit);
   assign inject_row = inject.way[0] ? {inject_mask, code_t'(0)} : {code_t'(0), inject_mask};
   assign write_row = inject_apply ? (merged_row ^ inject_row) : merged_row;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      inject_spent <= 1'b0;
       inject_done <= 1'b0;
     end else begin
       inject_done <= inject_apply;
-      if (inject_apply) begin
-        inject_spent <= 1'b1;
-      end else if (!inject.arm) begin
-        inject_spent <= 1'b0;
-      end
     end
   end
 
   // PORT SCHEDULE CHECKS
+  // A bank writes at most every other cycle, so the arm bit is seen clear before the next write after a flip.
+  write_spacing: assert property (@(posedge clk) disable iff (reset) write_hit |=> !write_hit);
   one_port_access: assert property (@(posedge clk) disable iff (reset)
     !(address_valid && (write_hit || init_valid)) && !(write_hit && init_valid));
 

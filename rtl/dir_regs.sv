@@ -144,20 +144,25 @@ module dir_regs #(
   endfunction
 
   // CONTROL AND INJECTION
+  // A flip's done flag arrives one cycle after the write that applied it. If ECC_INJECT was rewritten in that
+  // cycle, the flag belongs to the old value and must not clear the new arm bit.
   logic hold_q;
   logic [INJECT_W-1:0] inject_q;
+  logic inject_written_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hold_q <= 1'b1;
       inject_q <= '0;
+      inject_written_q <= 1'b0;
     end else begin
+      inject_written_q <= write_inject;
       if (write_control) begin
         hold_q <= access_data_q[0];
       end
       if (write_inject) begin
         inject_q <= access_data_q;
-      end else if (inject_done) begin
+      end else if (inject_done && !inject_written_q) begin
         inject_q[0] <= 1'b0;
       end
     end
