@@ -260,6 +260,19 @@ The RTL is frozen at commit 25b91a2, after the changes that the second review ca
 
 Later RTL changes need a reason from a report, a review or a failing test, and each is recorded with that reason.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ee48b7c
+     - A flip's done flag no longer clears an arm bit that ECC_INJECT was rewritten with in the same cycle, and the
+       bank's flag that held off a second flip is removed, because a bank is never written in consecutive cycles
+       (``write_spacing`` assertion).
+     - The directed test ``test=inject_race`` failed at 2 of its 64 timings: a rewrite in the cycle of a flip was
+       cleared by it, and one in the cycle after was never applied. The test now passes and is in the sign-off runs.
+
 Power grid
 ~~~~~~~~~~
 
@@ -343,6 +356,9 @@ may chain several tests, each later one starting from a core reset:
    * - ``test=ecc``, ``test=ecc_sweep``
      - DR-3: 1-bit and 2-bit errors through ECC_INJECT, counters and logs, the partner of an uncorrectable way, status
        bit 3, Nack for no way; the sweep flips every bit of every way of every bank
+   * - ``test=inject_race``
+     - an ECC_INJECT write swept over 64 cycles across a flip of the previous value, so that each lands either before
+       the flip or after it and neither flip is lost or applied twice
    * - ``test=evict``
      - the rate under evictions with sharers against ``30 / (13 + R)``
    * - ``test=core_reset``, ``test=ring_reset``
@@ -372,18 +388,12 @@ may chain several tests, each later one starting from a core reset:
      - mixed traffic from several sockets on a few sets, so that lines collide, sets overflow and lines are evicted
 
 Coverage over all runs is 100% of lines and 99.7% of branches, with no exclusions. Of the mutants that sign-off draws on
-the present RTL, the bench catches 29 of 30 and 18 of 20 in control logic. Three survivors are left:
+the present RTL, the bench catches 30 of 30 and 18 of 20 in control logic (one more proved equivalent). Two survivors are
+left:
 
 - An inverted ``address_allocate`` in bank 1 flips the flag every cycle, so it is right again when the lookup samples it two
   edges after issue. Only lookups to one bank in consecutive cycles would show it, and the issue rules forbid those (the
   bank's ``lookup_spacing`` assertion checks it). It cannot be observed.
-- ``inject_spent`` of bank 1 stuck at 0. In the RTL the flag is 1 only in the cycle after a flip is applied, and bank 1
-  cannot be written in that cycle. The only difference is a ring write to ECC_INJECT that lands in exactly that cycle:
-  the write wins over the clearing of the arm bit, and the RTL then never applies the new flip, while the mutant does, as
-  the interface says. The directed test ``test=inject_race`` sweeps the ring write over 64 cycles and fails on this
-  timing and on the one a cycle earlier, where the new arm bit is cleared by the old flip and its flip is lost. The test
-  is kept out of the sign-off runs until the RTL is fixed, and the departure is listed as open. The mutant survives
-  because no sign-off run times a ring write to that cycle.
 - The reset value of one TSB entry's acknowledgment counter with its low bit inverted. We believe a core reset pulse seen
   at exactly one clock edge, followed by a stray acknowledgment in the one cycle between an eviction's entry write and
   its counter load, would show it in PROTO_COUNT. A directed attempt did not show it, and the survivor is listed as open.

@@ -11,7 +11,8 @@ L-shaped outline with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ## Status
 
-The RTL is frozen at commit 25b91a2 (outline: box 399.168 x 190.080 um, L core 54,379 um2, 52% utilization set at the
+The RTL is frozen at commit 25b91a2, with one later change for a failing test (ee48b7c, ECC_INJECT, recorded in the
+specification) (outline: box 399.168 x 190.080 um, L core 54,379 um2, 52% utilization set at the
 floorplan, 51.9% after placement). The first full pass of `make signoff` on the frozen RTL reached detailed routing.
 Global routing has no overflow, with setup 0.0 ps and hold +2.6 ps on estimated parasitics, and the router had 23,884
 violations after its first pass and 3,459 after its third, when the run was stopped. It was not
@@ -29,7 +30,7 @@ from commit 80206f6.
 | Throughput on interleaved traffic | at least 1000 requests per kilocycle | 1000 | bench run `test=workload` |
 | Rate under evictions with sharers | bound 30 / (13 + R) | 390 per kilocycle at R = 60 cycles (bound 411) | bench run `test=evict` |
 | Coverage | 90% of lines and of branches | 100% and 99.7%, no exclusions | `make function` |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 18 of 20 | `make function` |
+| Mutants | 85% of all, 70% of control | 30 of 30 and 18 of 20 (commit ee48b7c) | `make function` |
 | Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,361 logic cells at 7 banks (first synthesis); 54,699 cells after synthesis of the frozen RTL | runs/first_synthesis.rst, full pass |
 | Utilization over the L core | 52% at the floorplan | 51.9% placed, 53.3% after the tree | full pass |
 | SLVT share | at most 25% of cells | 20.3% after synthesis; final netlist not yet | full pass |
@@ -43,10 +44,6 @@ from commit 80206f6.
 
 The open items, each with its figure and reason, are listed in `signoff/pending`. Besides them:
 
-- ECC_INJECT written over the ring in the cycle in which a flip is applied, or in the cycle after, loses the new flip,
-  against the interface: in the first case the arm bit reads 0 and nothing was flipped, in the second it stays 1 for
-  ever. The directed test `test=inject_race` fails on both timings (5 errors at delays 12 and 13 of its sweep). It is
-  not in the sign-off runs yet, because the RTL is frozen and the fix needs its own change.
 - One mutant survivor (the reset value of a TSB acknowledgment counter) is believed observable and has no test yet.
 - The bench does not exercise a reset pulse shorter than the time the readies take to fall; its reset checks would
   misreport one.
