@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The rail-to-strap stacks are held to two cuts across, because at the strap width (0.288 um) their M3 and M5 pads
+# block four to five signal tracks under every strap at every rail.
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 # The default via arrays between M8 and M9 break the via spacing rule, so their cuts are spread.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

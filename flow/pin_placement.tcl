@@ -18,14 +18,20 @@ proc port_bits {patterns} {
 # Places pins one after another along an edge from (x, y), stepping by pitch along x or y, alternating
 # between the given layers. Pins on the bounding box are pushed onto it. The placer knows only the bounding
 # box, so pins on a notch edge get their exact centre and size instead.
+# A notch pin is centred on its layer's nearest track. An off-track pin can only be reached by a via from the layer
+# above, and a column of such vias at one x shorts from pin to pin.
 proc place_along {names x y axis pitch layers {notch 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach name $names {
     set layer [lindex $layers [expr {$count % [llength $layers]}]]
     if {$notch} {
-      set layer_width [[[ord::get_db_tech] findLayer $layer] getWidth]
-      set size [list 0.084 [expr {$layer_width / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
-      place_pin -pin_name $name -layer $layer -location [list [expr {$x - 0.042}] $y] -pin_size $size
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      lassign [[$block findTrackGrid $tech_layer] getGridPatternY 0] origin tracks step
+      set track_y [expr {($origin + round(($y * $dbu - $origin) / double($step)) * $step) / double($dbu)}]
+      set size [list 0.084 [expr {[$tech_layer getWidth] / double($dbu)}]]
+      place_pin -pin_name $name -layer $layer -location [list [expr {$x - 0.042}] $track_y] -pin_size $size
     } else {
       place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
     }
