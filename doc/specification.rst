@@ -227,7 +227,9 @@ revised floorplan.
   corner of the L, and the TSB between them with its two register files beside it.
 - Pins. Request and response are on the west edge, snoops and acknowledgments on the south edge of the south-west quarter,
   the memory command at the inner-corner end of the notch's east-facing edge, and ring, clocks, resets and scan on the north
-  edge of the west arm. The north-facing notch edge stays clear for the revision.
+  edge of the west arm. The north-facing notch edge stays clear for the revision. The placer pushes pins on the bounding
+  box onto their layer's tracks, but places a notch pin where it is told, so the pin script centres each notch pin on a
+  track itself. An off-track pin can only be reached by a via from the layer above.
 
 Size
 ~~~~
@@ -276,7 +278,7 @@ Later RTL changes need a reason from a report, a review or a failing test, and e
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the rails, M7 straps run every 5.4 um, and an M8 and M9 mesh of 1.6 um straps on a 12.96 um pitch covers
+M1 and M2 carry the rails, M7 straps run every 5.4 um and meet the rails through via stacks two cuts across, and an M8 and M9 mesh of 1.6 um straps on a 12.96 um pitch covers
 the whole L. Over the SRAMs and register files a macro grid of M5 straps meets their M4 supply bars and reaches the M7 straps
 over M6. The SRAM rows draw about 2.2 W/mm2 from the macros alone, so the mesh is denser over them. The grid script finds
 each row as the bounding box of the 256x128 SRAMs that share a lower edge and adds a second VDD and VSS pair of 1.2 um M8
