@@ -358,6 +358,10 @@ may chain several tests, each later one starting from a core reset:
    * - ``test=ecc``, ``test=ecc_sweep``
      - DR-3: 1-bit and 2-bit errors through ECC_INJECT, counters and logs, the partner of an uncorrectable way, status
        bit 3, Nack for no way; the sweep flips every bit of every way of every bank
+   * - ``test=early_victim_ack``
+     - after a core reset, an eviction that takes a TSB entry no request has used since the reset, and a copy of its
+       back-invalidation's acknowledgment swept over 24 cycles ahead of the real one; exactly one of the two is counted
+       and the other logged
    * - ``test=inject_race``
      - an ECC_INJECT write swept over 64 cycles across a flip of the previous value, so that each lands either before
        the flip or after it and neither flip is lost or applied twice
@@ -396,9 +400,12 @@ left:
 - An inverted ``address_allocate`` in bank 1 flips the flag every cycle, so it is right again when the lookup samples it two
   edges after issue. Only lookups to one bank in consecutive cycles would show it, and the issue rules forbid those (the
   bank's ``lookup_spacing`` assertion checks it). It cannot be observed.
-- The reset value of one TSB entry's acknowledgment counter with its low bit inverted. We believe a core reset pulse seen
-  at exactly one clock edge, followed by a stray acknowledgment in the one cycle between an eviction's entry write and
-  its counter load, would show it in PROTO_COUNT. A directed attempt did not show it, and the survivor is listed as open.
+- The reset of TSB entry 9's acknowledgment counter replaced by its load, so that the entry leaves reset holding whatever
+  count the protocol stage presented at the last reset edge. An entry's counter is also cleared in every cycle in which it
+  is the lowest free entry, and it is read unloaded only by an eviction that lands in it before that has happened, in the
+  cycle before its count is loaded. ``test=early_victim_ack`` shows that cycle for an eviction in entry 3 with every
+  counter reset to 1 (it fails on such a copy of the RTL), but it neither leaves a count in the protocol stage at the
+  reset nor reaches entry 9. The survivor is listed as open.
 
 Known gaps of the bench: random traffic never sends a miss that needs a victim into a set with a busy way (only directed
 cases do), data values are checked as ordering (a read's memory command leaves after the acknowledgment of the dirty copy),

@@ -2745,6 +2745,61 @@ module kalij_dir_tb;
     drain_and_check_registers();
   endtask
 
+  // EARLY ACKNOWLEDGMENT FOR AN EVICTION
+  // After a core reset a set is filled one line at a time, and a miss to another bank and a miss that evicts
+  // then issue back to back, so that the eviction gets a TSB entry that no request has used since the reset.
+  // A copy of the back-invalidation's acknowledgment is sent delay cycles after the pair is queued, ahead of
+  // the real one. Whenever the copy arrives, exactly one of the two must be counted and the other logged.
+  task automatic early_victim_ack_trial(int delay, inout int entry);
+    int set = 8'h2B;
+    bit [29:0] lines[5];
+    bit [29:0] victim;
+    int bank;
+    dir_transaction first;
+    dir_transaction miss;
+    longint target;
+    for (int j = 0; j < 5; j++) lines[j] = same_bank_line(6400, set, j);
+    bank = bank_of(lines[0], banks);
+    core_reset_quiet();
+    for (int j = 0; j < 4; j++) send_wait(RD_SHARED, 2, lines[j]);
+    victim = {model.line_tag[bank][set][model.victim_pointer[bank]], 8'(set)};
+
+    @(posedge clk);
+    target = accepted + 2;
+    send(RD_SHARED, 4, line_elsewhere(6500, set, bank));
+    send(RD_SHARED, 4, lines[4]);
+    if (delay >= 0) begin
+      ack_raw(0, entry, 2, victim[13:0]);
+      ack_plan[ack_plan.size() - 1].due = cycle + delay;
+    end
+    wait_accepted(target);
+    first = outstanding[outstanding.size() - 2];
+    miss = outstanding[outstanding.size() - 1];
+    expect_equal(miss.accept_cycle - first.accept_cycle, 1, "cycles between the two misses");
+    expect_true(miss.evicts && miss.victim_line == victim && miss.snoop_targets == (32'b1 << 2),
+                "the second miss evicts a line shared by socket 2 alone");
+    wait_idle();
+
+    if (delay < 0) entry = miss.entry;
+    else expect_equal(miss.entry, entry, "TSB entry of the eviction");
+    $display("early_victim_ack delay %0d: eviction entry %0d, copy taken %0d cycles after the miss", delay, miss.entry,
+             first_ack_accept_cycle - miss.accept_cycle);
+    expect_equal(model.proto_count, delay >= 0 ? 1 : 0, "acknowledgments logged by the reference model");
+    check_register(REG_PROTO_COUNT);
+    check_register(REG_PROTO_LOG);
+    check_register(REG_STATUS);
+  endtask
+
+  task automatic test_early_victim_ack();
+    int entry = 0;
+    use_sockets(0, 7);
+    ack_latency_min = 40;
+    ack_latency_max = 40;
+    early_victim_ack_trial(-1, entry);
+    for (int delay = 0; delay < 24; delay++) early_victim_ack_trial(delay, entry);
+    drain_and_check_registers();
+  endtask
+
   // COMPLETION UNDER A STEADY REQUEST STREAM
   // One request a cycle to lines of their own, rsp_ready high three cycles in four, and one RdExcl that
   // snoops a single sharer in the middle of the stream
@@ -2907,6 +2962,7 @@ module kalij_dir_tb;
       "protocol": test_protocol();
       "snoop_order": test_snoop_order();
       "core_reset_acks": test_core_reset_acks();
+      "early_victim_ack": test_early_victim_ack();
       "completion_starve": test_completion_starve();
       "reset_ready": test_reset_ready();
       "snoop_queue": test_snoop_queue();
