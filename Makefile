@@ -23,16 +23,20 @@ ci: function xcheck place floorplan-cases
 
 # SIGN-OFF
 # One run from the checkout to GDS and the hand-off views, then the sign-off command in both modes and the
-# project's own checks of what the command does not measure. Every step runs even when an earlier one fails, and
-# the target fails if any did. build/signoff_steps.txt lists the outcome of each.
-SIGNOFF_STEPS = finish views signoff-command final-skew final-slvt final-floorplan xcheck final-xcheck
+# project's own checks of what the command does not measure. The steps after the finish read only the finished
+# database, so they run side by side. Every step runs even when an earlier one fails, and the target fails if any
+# did. build/signoff_steps.txt lists the outcome of each, and build/signoff_steps/STEP.log holds its output.
+SIGNOFF_STEPS = views signoff-command final-skew final-slvt final-floorplan xcheck final-xcheck
 signoff:
-	@mkdir -p build
+	@mkdir -p build/signoff_steps
 	@rm -f build/signoff_steps.txt
+	@if $(MAKE) --no-print-directory finish; then echo "PASS finish" >> build/signoff_steps.txt; \
+	else echo "FAIL finish" >> build/signoff_steps.txt; fi
 	@for step in $(SIGNOFF_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> build/signoff_steps.txt; \
-		else echo "FAIL $$step" >> build/signoff_steps.txt; fi; \
-	done
+		( if $(MAKE) --no-print-directory FINISHED= $$step > build/signoff_steps/$$step.log 2>&1; \
+		then echo "PASS $$step" >> build/signoff_steps.txt; \
+		else echo "FAIL $$step" >> build/signoff_steps.txt; fi ) & \
+	done; wait
 	@cat build/signoff_steps.txt
 	@! grep -q '^FAIL' build/signoff_steps.txt
 
