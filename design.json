@@ -61,7 +61,7 @@
       "+test=ecc",
       "+test=ecc_sweep,inject_race",
       "+test=evict",
-      "+test=core_reset,core_reset_acks,early_victim_ack",
+      "+test=core_reset,core_reset_acks,early_victim_ack,stale_count_victim",
       "+test=ring_reset,reset_ready",
       "+test=acks",
       "+test=protocol,snoop_order,completion_starve",

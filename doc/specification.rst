@@ -362,6 +362,10 @@ may chain several tests, each later one starting from a core reset:
      - after a core reset, an eviction that takes a TSB entry no request has used since the reset, and a copy of its
        back-invalidation's acknowledgment swept over 24 cycles ahead of the real one; exactly one of the two is counted
        and the other logged
+   * - ``test=stale_count_victim``
+     - a core reset of three clock edges in a stream of RdExcl that each snoop one sharer, then evictions into TSB
+       entries 5, 9 and 14 before each has been the lowest free entry, with the stray acknowledgment swept as in
+       ``test=early_victim_ack``; a counter that leaves reset with the count of the protocol stage would count it
    * - ``test=inject_race``
      - an ECC_INJECT write swept over 64 cycles across a flip of the previous value, so that each lands either before
        the flip or after it and neither flip is lost or applied twice
@@ -394,18 +398,12 @@ may chain several tests, each later one starting from a core reset:
      - mixed traffic from several sockets on a few sets, so that lines collide, sets overflow and lines are evicted
 
 Coverage over all runs is 100% of lines and 99.7% of branches, with no exclusions. Of the mutants that sign-off draws on
-the present RTL, the bench catches 30 of 30 and 18 of 20 in control logic (one more proved equivalent). Two survivors are
+the present RTL, the bench catches 30 of 30 and 19 of 20 in control logic (one more proved equivalent). One survivor is
 left:
 
 - An inverted ``address_allocate`` in bank 1 flips the flag every cycle, so it is right again when the lookup samples it two
   edges after issue. Only lookups to one bank in consecutive cycles would show it, and the issue rules forbid those (the
   bank's ``lookup_spacing`` assertion checks it). It cannot be observed.
-- The reset of TSB entry 9's acknowledgment counter replaced by its load, so that the entry leaves reset holding whatever
-  count the protocol stage presented at the last reset edge. An entry's counter is also cleared in every cycle in which it
-  is the lowest free entry, and it is read unloaded only by an eviction that lands in it before that has happened, in the
-  cycle before its count is loaded. ``test=early_victim_ack`` shows that cycle for an eviction in entry 3 with every
-  counter reset to 1 (it fails on such a copy of the RTL), but it neither leaves a count in the protocol stage at the
-  reset nor reaches entry 9. The survivor is listed as open.
 
 Known gaps of the bench: random traffic never sends a miss that needs a victim into a set with a busy way (only directed
 cases do), data values are checked as ordering (a read's memory command leaves after the acknowledgment of the dirty copy),

@@ -2800,6 +2800,108 @@ module kalij_dir_tb;
     drain_and_check_registers();
   endtask
 
+  // EARLY ACKNOWLEDGMENT AFTER A SHORT CORE RESET
+  // A core reset of three clk edges falls while a stream of RdExcl, each snooping one sharer, passes the protocol
+  // stage one a cycle, so that the acknowledgment count of one of them is on its way to the TSB at the last reset
+  // edge. After the reset the entries below the target are taken one at a time by RdExcl waiting for held acks, and
+  // the back-to-back pair of early_victim_ack then puts its eviction into the target entry, which has not been the
+  // lowest free entry since the reset. The copy of the back-invalidation's acknowledgment is swept as there.
+  task automatic stale_count_victim_trial(int target, int delay, int round);
+    int stream = 16;
+    int below = target - 3;
+    int set = 8'h3C;
+    bit [29:0] stream_base = line_at(7000 + 4 * round, 8'h50);
+    bit [29:0] waiting_base = line_at(7001 + 4 * round, 8'h70);
+    bit [29:0] lines[5];
+    bit [29:0] victim;
+    int bank;
+    int snoops_before;
+    longint first_stream;
+    int taken;
+    bit one_a_cycle = 1'b1;
+    dir_transaction waiting;
+    dir_transaction first;
+    dir_transaction miss;
+    longint count;
+
+    // RDEXCL STREAM
+    for (int i = 0; i < stream; i++) send(RD_SHARED, 5, stream_base + 30'(i));
+    wait_idle();
+    socket_hold[5] = 1'b1;
+    snoops_before = count_snoop_kind[SNP_INV];
+    first_stream = accepted;
+    for (int i = 0; i < stream; i++) send(RD_EXCL, 6, stream_base + 30'(i));
+    for (int waited = 0; count_snoop_kind[SNP_INV] == snoops_before && waited < 200; waited++) @(posedge clk);
+    expect_true(count_snoop_kind[SNP_INV] > snoops_before, "the RdExcl stream sends snoops before the core reset");
+    taken = int'(accepted - first_stream);
+    for (int i = 1; i < taken; i++)
+      if (accept_cycles[first_stream + i] != accept_cycles[first_stream + i - 1] + 1) one_a_cycle = 1'b0;
+    expect_true(one_a_cycle && taken < stream,
+                "the core reset falls while the RdExcl stream is still taken one a cycle");
+
+    // SHORT CORE RESET
+    // The stream runs on until the readies are about to fall, and a request still offered then is served after
+    // the reset. The count presented at the last reset edge then belongs to a RdExcl taken before the pin fell.
+    @(negedge clk);
+    core_reset_fall();
+    cycles(2);
+    req_queue.delete();
+    core_reset_rise(1'b0);
+    wait_idle();
+
+    // ENTRIES BELOW THE TARGET
+    for (int j = 0; j < 5; j++) lines[j] = same_bank_line(6800, set, j);
+    bank = bank_of(lines[0], banks);
+    for (int j = 0; j < 4; j++) send_wait(RD_SHARED, 2, lines[j]);
+    for (int j = 0; j < below; j++) send_wait(RD_SHARED, 5, waiting_base + 30'(j));
+    victim = {model.line_tag[bank][set][model.victim_pointer[bank]], 8'(set)};
+    socket_hold[5] = 1'b1;
+    for (int j = 0; j < below; j++) begin
+      send_last(RD_EXCL, 6, waiting_base + 30'(j), waiting);
+      wait_snoops(waiting);
+      expect_equal(waiting.entry, j, "TSB entry of a RdExcl waiting below the target");
+    end
+
+    // EVICTION INTO THE TARGET
+    @(posedge clk);
+    count = accepted + 2;
+    send(RD_SHARED, 4, line_elsewhere(6900, set, bank));
+    send(RD_SHARED, 4, lines[4]);
+    if (delay >= 0) begin
+      ack_raw(0, target, 2, victim[13:0]);
+      ack_plan[ack_plan.size() - 1].due = cycle + delay;
+    end
+    wait_accepted(count);
+    first = outstanding[outstanding.size() - 2];
+    miss = outstanding[outstanding.size() - 1];
+    expect_equal(miss.accept_cycle - first.accept_cycle, 1, "cycles between the two misses");
+    expect_true(miss.evicts && miss.victim_line == victim && miss.snoop_targets == (32'b1 << 2),
+                "the second miss evicts a line shared by socket 2 alone");
+    wait_finished(miss);
+    release_socket(5);
+    wait_idle();
+
+    expect_equal(miss.entry, target, "TSB entry of the eviction");
+    $display("stale_count_victim entry %0d delay %0d: reset %0d cycles after the stream began, %0d of %0d taken; %s %0d",
+             target, delay, reset_fall_cycle - accept_cycles[first_stream], taken, stream,
+             "copy taken after the miss", delay < 0 ? -1 : first_ack_accept_cycle - miss.accept_cycle);
+    expect_equal(model.proto_count, delay >= 0 ? 1 : 0, "acknowledgments logged by the reference model");
+    check_register(REG_PROTO_COUNT);
+    check_register(REG_PROTO_LOG);
+    check_register(REG_STATUS);
+  endtask
+
+  task automatic test_stale_count_victim();
+    int targets[3] = '{5, 9, 14};
+    int round = 0;
+    use_sockets(0, 7);
+    ack_latency_min = 40;
+    ack_latency_max = 40;
+    foreach (targets[i])
+      for (int delay = -1; delay < 24; delay++) stale_count_victim_trial(targets[i], delay, round++);
+    drain_and_check_registers();
+  endtask
+
   // COMPLETION UNDER A STEADY REQUEST STREAM
   // One request a cycle to lines of their own, rsp_ready high three cycles in four, and one RdExcl that
   // snoops a single sharer in the middle of the stream
@@ -2963,6 +3065,7 @@ module kalij_dir_tb;
       "snoop_order": test_snoop_order();
       "core_reset_acks": test_core_reset_acks();
       "early_victim_ack": test_early_victim_ack();
+      "stale_count_victim": test_stale_count_victim();
       "completion_starve": test_completion_starve();
       "reset_ready": test_reset_ready();
       "snoop_queue": test_snoop_queue();

@@ -44,7 +44,10 @@ from commit 80206f6.
 
 The open items, each with its figure and reason, are listed in `signoff/pending`. Besides them:
 
-- One mutant survivor (the reset value of a TSB acknowledgment counter) is believed observable and has no test yet.
+- The test that kills the TSB counter mutant (`test=stale_count_victim`) needs a core reset of exactly three clock edges
+  at a set point of a request stream. It rests on the present pipeline latency: with the reset 8 or more cycles later
+  the mutant survives, and a change of latency could make the test pass without reaching its case. The interface gives
+  no minimum width for a core reset pulse.
 - The bench does not exercise a reset pulse shorter than the time the readies take to fall; its reset checks would
   misreport one.
 - RTL assertions are live before the first reset has reached them, so a simulation with random initial values stops at
