@@ -2,3 +2,14 @@
 # They get the extraction rules' sheet resistance.
 set_layer_rc -layer M8 -resistance 8.4e-03
 set_layer_rc -layer M9 -resistance 8.9e-03
+
+# The flow deletes every obstruction before it writes the final DEF. OpenROAD reserves the notch of the L with
+# obstructions of its own on every layer, which cannot be deleted (ODB-1111), so those are passed over and stay in
+# the DEF.
+rename odb::dbObstruction_destroy ::flow_obstruction_destroy
+proc odb::dbObstruction_destroy {obstruction} {
+  if {[$obstruction isSystemReserved]} {
+    return
+  }
+  ::flow_obstruction_destroy $obstruction
+}
