@@ -6,11 +6,11 @@ read_sdc $::env(KALIJ_SDC)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 foreach corner {slow fast} {
   puts "final timing: corner $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-  report_tns -digits 1
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format end -digits 1
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1
 }
-report_checks -corner slow -path_delay max -group_path_count 5 -format end
-report_checks -corner fast -path_delay min -group_path_count 5 -format end
