@@ -10,6 +10,8 @@ gds, png = sys.argv[1], sys.argv[2]
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 index = view.load_layout(gds, False)
 view.max_hier()
 view.clear_layers()
