@@ -7,12 +7,21 @@ if {$design eq "" || ![file readable $design]} {
 }
 
 # COUNT CELLS BY VT
-# Macros and cells of other libraries are not standard cells and are left out of both counts.
+# Macros and cells of other libraries are not standard cells and are left out of both counts. Physical-only cells
+# (fill, decap, taps and end caps) carry no logic and would dilute the share, so they are left out as well, as the
+# netlist written for hand-off leaves them out.
 set counts [dict create L 0 SL 0 R 0]
+set physical 0
 if {[file extension $design] eq ".odb"} {
   read_db $design
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST} ||
+        [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      incr physical
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} { dict incr counts $vt }
   }
 } else {
   set file [open $design]
@@ -28,8 +37,8 @@ if {$total == 0} {
   exit 1
 }
 set share [expr {100.0 * [dict get $counts SL] / $total}]
-puts [format "slvt_share: %d cells, LVT %d, SLVT %d, RVT %d, SLVT share %.1f%% (limit %.0f%%)" \
-  $total [dict get $counts L] [dict get $counts SL] [dict get $counts R] $share $limit]
+puts [format "slvt_share: %d cells, LVT %d, SLVT %d, RVT %d, SLVT share %.1f%% (limit %.0f%%); %d physical-only cells left out" \
+  $total [dict get $counts L] [dict get $counts SL] [dict get $counts R] $share $limit $physical]
 if {$share > $limit} {
   puts "slvt_share: FAIL"
   exit 1
