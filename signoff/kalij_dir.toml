@@ -31,6 +31,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
 
+# CONSTANT OUTPUTS
+# Fields of the interface's message formats whose value the protocol fixes.
+[[allow]]
+what = "constant_output"
+names = ["mem_cmd_data[1]"]
+reason = "the memory command field is 0 Read or 1 Write; codes 2 and 3 are never sent, so its upper bit is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["snp0_data[2]", "snp1_data[2]"]
+reason = "the low bit of a snoop's target socket: snoops to even sockets go on snp0 and to odd ones on snp1"
+
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
