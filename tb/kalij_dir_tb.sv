@@ -2745,29 +2745,16 @@ module kalij_dir_tb;
     drain_and_check_registers();
   endtask
 
-  // EARLY ACKNOWLEDGMENT FOR AN EVICTION
-  // After a core reset a set is filled one line at a time, and a miss to another bank and a miss that evicts
-  // then issue back to back, so that the eviction gets a TSB entry that no request has used since the reset.
-  // A copy of the back-invalidation's acknowledgment is sent delay cycles after the pair is queued, ahead of
-  // the real one. Whenever the copy arrives, exactly one of the two must be counted and the other logged.
-  task automatic early_victim_ack_trial(int delay, inout int entry);
-    int set = 8'h2B;
-    bit [29:0] lines[5];
-    bit [29:0] victim;
-    int bank;
+  // A miss to another bank and a miss that evicts the line victim issue back to back, and a copy of the
+  // back-invalidation's acknowledgment for the given entry is sent delay cycles later (none for a negative delay).
+  task automatic evict_with_stray_ack(bit [29:0] other, bit [29:0] evicting, bit [29:0] victim, int entry, int delay,
+                                      output dir_transaction miss);
     dir_transaction first;
-    dir_transaction miss;
     longint target;
-    for (int j = 0; j < 5; j++) lines[j] = same_bank_line(6400, set, j);
-    bank = bank_of(lines[0], banks);
-    core_reset_quiet();
-    for (int j = 0; j < 4; j++) send_wait(RD_SHARED, 2, lines[j]);
-    victim = {model.line_tag[bank][set][model.victim_pointer[bank]], 8'(set)};
-
     @(posedge clk);
     target = accepted + 2;
-    send(RD_SHARED, 4, line_elsewhere(6500, set, bank));
-    send(RD_SHARED, 4, lines[4]);
+    send(RD_SHARED, 4, other);
+    send(RD_SHARED, 4, evicting);
     if (delay >= 0) begin
       ack_raw(0, entry, 2, victim[13:0]);
       ack_plan[ack_plan.size() - 1].due = cycle + delay;
@@ -2778,16 +2765,41 @@ module kalij_dir_tb;
     expect_equal(miss.accept_cycle - first.accept_cycle, 1, "cycles between the two misses");
     expect_true(miss.evicts && miss.victim_line == victim && miss.snoop_targets == (32'b1 << 2),
                 "the second miss evicts a line shared by socket 2 alone");
+  endtask
+
+  // Exactly one of the real acknowledgment and its copy is counted, and the other is logged.
+  task automatic check_stray_ack_outcome(int delay);
+    expect_equal(model.proto_count, delay >= 0 ? 1 : 0, "acknowledgments logged by the reference model");
+    check_register(REG_PROTO_COUNT);
+    check_register(REG_PROTO_LOG);
+    check_register(REG_STATUS);
+  endtask
+
+  // EARLY ACKNOWLEDGMENT FOR AN EVICTION
+  // After a core reset a set is filled one line at a time, and a miss to another bank and a miss that evicts
+  // then issue back to back, so that the eviction gets a TSB entry that no request has used since the reset.
+  // A copy of the back-invalidation's acknowledgment is sent delay cycles after the pair is queued, ahead of
+  // the real one. Whenever the copy arrives, exactly one of the two must be counted and the other logged.
+  task automatic early_victim_ack_trial(int delay, inout int entry);
+    int set = 8'h2B;
+    bit [29:0] lines[5];
+    bit [29:0] victim;
+    int bank;
+    dir_transaction miss;
+    for (int j = 0; j < 5; j++) lines[j] = same_bank_line(6400, set, j);
+    bank = bank_of(lines[0], banks);
+    core_reset_quiet();
+    for (int j = 0; j < 4; j++) send_wait(RD_SHARED, 2, lines[j]);
+    victim = {model.line_tag[bank][set][model.victim_pointer[bank]], 8'(set)};
+
+    evict_with_stray_ack(line_elsewhere(6500, set, bank), lines[4], victim, entry, delay, miss);
     wait_idle();
 
     if (delay < 0) entry = miss.entry;
     else expect_equal(miss.entry, entry, "TSB entry of the eviction");
     $display("early_victim_ack delay %0d: eviction entry %0d, copy taken %0d cycles after the miss", delay, miss.entry,
              first_ack_accept_cycle - miss.accept_cycle);
-    expect_equal(model.proto_count, delay >= 0 ? 1 : 0, "acknowledgments logged by the reference model");
-    check_register(REG_PROTO_COUNT);
-    check_register(REG_PROTO_LOG);
-    check_register(REG_STATUS);
+    check_stray_ack_outcome(delay);
   endtask
 
   task automatic test_early_victim_ack();
@@ -2820,9 +2832,7 @@ module kalij_dir_tb;
     int taken;
     bit one_a_cycle = 1'b1;
     dir_transaction waiting;
-    dir_transaction first;
     dir_transaction miss;
-    longint count;
 
     // RDEXCL STREAM
     for (int i = 0; i < stream; i++) send(RD_SHARED, 5, stream_base + 30'(i));
@@ -2863,20 +2873,7 @@ module kalij_dir_tb;
     end
 
     // EVICTION INTO THE TARGET
-    @(posedge clk);
-    count = accepted + 2;
-    send(RD_SHARED, 4, line_elsewhere(6900, set, bank));
-    send(RD_SHARED, 4, lines[4]);
-    if (delay >= 0) begin
-      ack_raw(0, target, 2, victim[13:0]);
-      ack_plan[ack_plan.size() - 1].due = cycle + delay;
-    end
-    wait_accepted(count);
-    first = outstanding[outstanding.size() - 2];
-    miss = outstanding[outstanding.size() - 1];
-    expect_equal(miss.accept_cycle - first.accept_cycle, 1, "cycles between the two misses");
-    expect_true(miss.evicts && miss.victim_line == victim && miss.snoop_targets == (32'b1 << 2),
-                "the second miss evicts a line shared by socket 2 alone");
+    evict_with_stray_ack(line_elsewhere(6900, set, bank), lines[4], victim, target, delay, miss);
     wait_finished(miss);
     release_socket(5);
     wait_idle();
@@ -2885,10 +2882,7 @@ module kalij_dir_tb;
     $display("stale_count_victim entry %0d delay %0d: reset %0d cycles after the stream began, %0d of %0d taken; %s %0d",
              target, delay, reset_fall_cycle - accept_cycles[first_stream], taken, stream,
              "copy taken after the miss", delay < 0 ? -1 : first_ack_accept_cycle - miss.accept_cycle);
-    expect_equal(model.proto_count, delay >= 0 ? 1 : 0, "acknowledgments logged by the reference model");
-    check_register(REG_PROTO_COUNT);
-    check_register(REG_PROTO_LOG);
-    check_register(REG_STATUS);
+    check_stray_ack_outcome(delay);
   endtask
 
   task automatic test_stale_count_victim();
