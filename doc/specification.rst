@@ -336,7 +336,8 @@ Verification
 The block is one flat level, so sign-off times it whole and no script of ours times paths across levels. Our own checks
 cover what the sign-off command does not measure: the scan shift simulation of every chain, a four-state simulation in
 which no control output is unknown after reset (``make xcheck``, on the RTL and the final netlist), the core clock skew,
-the SLVT share, and the floorplan with the utilization over the L. ``make signoff`` runs them after the command.
+the SLVT share over the cells that carry logic (fill, taps and end caps left out), and the floorplan with the
+utilization over the L. ``make signoff`` runs them beside the command, once the finished database is written.
 
 The testbench (``tb/kalij_dir_tb.sv``) and its reference model (``model/kalij_dir_ref.sv``) were written from the interface
 document alone, by an engineer who did not write the RTL. The model predicts every response, memory command and snoop set

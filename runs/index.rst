@@ -63,4 +63,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - 3,459 after the router's third pass (23,884 after the first)
      - 9,226 (taps included)
-
+   * - second_full_pass (RTL of ee48b7c, notch pins on track, ``make signoff`` to GDS)
+     - GDS, views, sign-off in both modes
+     - -25.0 extracted (0.0 after global routing)
+     - -269.4
+     - -16.5 extracted at FF (+3.4 after global routing)
+     - 0
+     - 0 after the router's seventh pass; sign-off's deck 15 (V6 spacing)
+     - 9,046 (placed cells without fill)

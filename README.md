@@ -7,40 +7,44 @@ cycle, a 32-entry transaction buffer that counts snoop acknowledgments (payload 
 expander with two snoop channels, and a register ring on its own 100 MHz clock. It is built flat in ASAP7 at 900 MHz on an
 L-shaped outline with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Slice after global routing: SRAMs blue, cells green, M8 and M9 straps pale](runs/img/first_full_pass_grt.png)
+![Routed slice: SRAM outlines blue, signal metals by layer, M8 and M9 straps pale](runs/img/second_full_pass_routed.png)
 
 ## Status
 
 The RTL is frozen at commit 25b91a2, with one later change for a failing test (ee48b7c, ECC_INJECT, recorded in the
-specification) (outline: box 399.168 x 190.080 um, L core 54,379 um2, 52% utilization set at the
-floorplan, 51.9% after placement). The first full pass of `make signoff` on the frozen RTL reached detailed routing.
-Global routing has no overflow, with setup 0.0 ps and hold +2.6 ps on estimated parasitics, and the router had 23,884
-violations after its first pass and 3,459 after its third, when the run was stopped. It was not
-converging: about 180 shorts on M6, V6 and M7 stayed from pass to pass, which we suspect the grid's M7 straps and
-M6 to M7 vias cause. Nothing after detailed routing has run on the frozen RTL: the GDS,
-the hand-off views, the sign-off command's layout, logic and timing checks in either mode, and our own checks on the
-final design.
+specification). The outline is a box of 399.168 x 190.080 um with an L core of 54,379 um2, at 52% utilization set at
+the floorplan.
 
-Nothing is signed off. The revised floorplan's ECO has not started. The figures below come from the runs named in each
-row: "full pass" is `runs/first_full_pass.rst`, on the frozen RTL with the flow of commit 145f23e; the bench figures come
-from commit 80206f6.
+The second full pass of `make signoff` went from synthesis to GDS, the hand-off views, the sign-off command in both
+modes and our own checks (`runs/second_full_pass.rst`). Detailed routing ended with no violation. Every one of our own
+checks passed. The sign-off command found four open checks: setup -25.0 ps and hold -16.5 ps on the extracted database,
+37 pins over the slew limit, 15 V6 spacing markers in the power grid, and three constant outputs that the interface
+fixes, which are now listed with their reasons. Run again on the same database with the open items brought up to
+date, the command gave SIGNOFF OPEN: 26 checks passed, and drc, slack and electrical are open.
+
+Nothing is signed off. The repair of the extracted misses on the routed database is being written, and the revised
+floorplan's ECO has not started. The figures below come from the second full pass, run at commit f753a20 on the RTL of
+ee48b7c; the bench figures come from its sign-off run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput on interleaved traffic | at least 1000 requests per kilocycle | 1000 | bench run `test=workload` |
 | Rate under evictions with sharers | bound 30 / (13 + R) | 390 per kilocycle at R = 60 cycles (bound 411) | bench run `test=evict` |
-| Coverage | 90% of lines and of branches | 100% and 99.7%, no exclusions | `make function` |
-| Mutants | 85% of all, 70% of control | 30 of 30 and 18 of 20 (commit ee48b7c) | `make function` |
-| Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,361 logic cells at 7 banks (first synthesis); 54,699 cells after synthesis of the frozen RTL | runs/first_synthesis.rst, full pass |
-| Utilization over the L core | 52% at the floorplan | 51.9% placed, 53.3% after the tree | full pass |
-| SLVT share | at most 25% of cells | 20.3% after synthesis; final netlist not yet | full pass |
-| Core clock skew | within 80 ps | 69.6 ps at SS, 57.0 ps at FF after the tree; routed: not yet | full pass |
-| Setup and hold, `clk` at 900 MHz | no negative slack at SS and FF | after global routing: setup 0.0 ps, hold +2.6 ps; extracted: not yet | full pass |
-| Global routing | no overflow, signals on M2 to M7 | no overflow, 16.4% of the resources used | full pass |
-| Static IR drop | 3% per rail | estimate at placement of the previous RTL: 3.24% (VDD), 3.06% (VSS); estimate after global routing: 2.49% (VDD), 2.71% (VSS), over the block's 2% share; sign-off: not yet | runs/power_grid.rst, full pass |
-| No unknown control output after reset | four-state simulation | passes on the frozen RTL (CI) and on the synthesized netlist of the previous RTL; final netlist not yet | `make xcheck` |
-| Scan chains shift | every chain | 21 chains passed on the netlist stitched at placement of the previous RTL; final netlist not yet | runs/scan_and_clock_tree.rst |
-| Both revisions signed off | SIGNOFF PASS | not run; the full pass is in detailed routing | |
+| Coverage | 90% of lines and of branches | 100% and 99.7%, no exclusions | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 | sign-off `mutants` |
+| Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,803 logic cells at 7 banks; 54,838 after synthesis, 61,622 placed | sign-off `size` |
+| Utilization over the L core | 52% at the floorplan | 52.0% placed, 53.6% final | `make place`, `final-floorplan` |
+| SLVT share | at most 25% of cells | 12.2% of the final cells | `final-slvt` |
+| Core clock skew | within 80 ps | 77.5 ps at SS, 64.2 ps at FF (ours); 72.8 ps (sign-off) | `final-skew`, sign-off `clocks` |
+| Setup and hold, `clk` at 900 MHz | no negative slack at SS and FF | setup -25.0 ps at SS (42 endpoints), hold -16.5 ps at FF (221 endpoints), extracted; 0.0 ps and +3.4 ps after global routing | sign-off `slack` |
+| Slew | 0.32 ns | 37 pins over at SS, worst 0.367 ns | sign-off `electrical` |
+| Routing | no overflow, no violation, signals on M2 to M7 | no overflow (15.4% used); no violation after 7 passes | runs/second_full_pass.rst |
+| DRC, LVS | no error beyond a stock block's | 15 V6 spacing markers in the grid; LVS passed | sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail | VSS 2.11%, VDD 1.15% (over the block's own 2% share on VSS) | sign-off `ir` |
+| Power on the workload | | 69.96 mW at TT, 58.48 mW of it in the macros (estimate) | sign-off `power` |
+| No unknown control output after reset | four-state simulation | passes on the RTL and the final netlist | `xcheck`, `final-xcheck` |
+| Scan chains shift | every chain | 21 chains shift with no wrong bit on the final netlist | `make finish` |
+| Both revisions signed off | SIGNOFF PASS | base: not signed off (see above); revised floorplan: not started | |
 
 The open items, each with its figure and reason, are listed in `signoff/pending`. Besides them:
 
@@ -82,6 +86,6 @@ needs the Debian package `rumur`.
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changed |
 | `make cts`, `make route`, `make finish` | the stages after placement, with the skew check and its bad case, and the scan shift simulation and its bad case |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session each), netlist, SPEF, SDC |
-| `make signoff` | everything above from the checkout to GDS and the views, the sign-off command in both modes, and our own checks on the final design (skew, SLVT share, floorplan and utilization, four-state simulation of the final netlist); more than five hours at 8 threads, most of it in detailed routing |
+| `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); `build/signoff_steps.txt` lists each step's outcome. About three hours: flow stages at 8 threads, detailed routing at 12 (72 minutes, 33 GB), the sign-off command about 35 minutes |
 
 The build folder is `build/`. CI runs `.ci/run`, which calls `make ci`.
