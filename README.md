@@ -39,7 +39,7 @@ ee48b7c; the bench figures come from its sign-off run.
 | Setup and hold, `clk` at 900 MHz | no negative slack at SS and FF | setup -25.0 ps at SS (42 endpoints), hold -16.5 ps at FF (221 endpoints), extracted; 0.0 ps and +3.4 ps after global routing | sign-off `slack` |
 | Slew | 0.32 ns | 37 pins over at SS, worst 0.367 ns | sign-off `electrical` |
 | Routing | no overflow, no violation, signals on M2 to M7 | no overflow (15.4% used); no violation after 7 passes | runs/second_full_pass.rst |
-| DRC, LVS | no error beyond a stock block's | 15 V6 spacing markers in the grid; LVS passed | sign-off `drc`, `lvs` |
+| DRC, LVS | no error beyond a stock block's | 15 V6 spacing markers in the grid, in the 160 of 800 windows that the deck read; LVS passed (metal traced to the cells' pins, no device extraction in ASAP7) | sign-off `drc`, `lvs` |
 | Static IR drop | 3% per rail | VSS 2.11%, VDD 1.15% (over the block's own 2% share on VSS) | sign-off `ir` |
 | Power on the workload | | 69.96 mW at TT, 58.48 mW of it in the macros (estimate) | sign-off `power` |
 | No unknown control output after reset | four-state simulation | passes on the RTL and the final netlist | `xcheck`, `final-xcheck` |
