@@ -22,7 +22,7 @@ checks passed. The sign-off command found four open checks: setup -25.0 ps and h
 fixes, which are now listed with their reasons. Run again on the same database with the open items brought up to
 date, the command gave SIGNOFF OPEN: 26 checks passed, and drc, slack and electrical are open.
 
-Nothing is signed off. The repair of the extracted misses on the routed database is being written, and the revised
+Nothing is signed off. The repair of the extracted misses on the routed database is on trial (`make timing-eco-trial`), and the revised
 floorplan's ECO has not started. The figures below come from the second full pass, run at commit f753a20 on the RTL of
 ee48b7c; the bench figures come from its sign-off run.
 
@@ -85,6 +85,7 @@ needs the Debian package `rumur`.
 | `make model` | both Murphi models and their broken cases (outside CI, about 10 minutes) |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changed |
 | `make cts`, `make route`, `make finish` | the stages after placement, with the skew check and its bad case, and the scan shift simulation and its bad case |
+| `make timing-eco-trial` | on trial, not part of `make signoff`: extracts the routed database, repairs slew, setup and hold on it and routes the changed nets again, in `build/flow/eco_trial`; its first runs repaired setup with 17 resized cells and hold with 38 buffers on the extracted parasitics, and no run of it has finished routing yet |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session each), netlist, SPEF, SDC |
 | `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); `build/signoff_steps.txt` lists each step's outcome. About three hours: flow stages at 8 threads, detailed routing at 12 (72 minutes, 33 GB), the sign-off command about 35 minutes |
 
