@@ -255,6 +255,24 @@ its figures with ``runs/signoff.csv``:
    SIGNOFF OPEN kalij_dir (not signed off): 26 passed; open: drc, slack, electrical; not applicable: frozen,
    antenna, rebuilt, levels, faults
 
+Repair trials on the routed database
+-----------------------------------
+
+Trials of a repair on the router's database (``make timing-eco-trial``, in a folder of its own) ran beside the sign-off
+command. What they showed:
+
+- Repair inside an incremental global route failed at once: ``[ERROR RSZ-0074] Failed to build tree from global routes
+  for pin '_86899_/Y'``. Without the global router's routes in the session, the first pin swap crashed in
+  ``grt::GlobalRouter::addDirtyNet``. The script now runs a global route first, estimates every net from placement,
+  reads the extracted SPEF over that, and repairs outside an incremental route.
+- Extraction in the same session drops the router's patches from the database, so it has a session of its own.
+- On the extracted parasitics, design repair added 2 buffers, setup repair resized 17 cells and reached +0.6 ps, and
+  hold repair with ``scan_en`` free added 33 buffers and with a 3 ps margin 5 more. With a 10 ps margin it had spent its
+  whole cap (696 buffers).
+- Legalization then moved 1,578 cells, so 2,796 nets had to be routed again. Unchanged cells are now locked during it.
+- Detailed routing of the changes took about 30 GB at 4 threads as at 12, and beside the sign-off command it was
+  killed for lack of memory. No trial has finished routing yet.
+
 What was not run
 ----------------
 
