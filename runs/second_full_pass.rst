@@ -256,7 +256,7 @@ its figures with ``runs/signoff.csv``:
    antenna, rebuilt, levels, faults
 
 Repair trials on the routed database
------------------------------------
+------------------------------------
 
 Trials of a repair on the router's database (``make timing-eco-trial``, in a folder of its own) ran beside the sign-off
 command. What they showed:
