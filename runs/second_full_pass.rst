@@ -1,8 +1,10 @@
 Second full pass
 ================
 
-``make signoff`` from synthesis on the RTL of commit ee48b7c (the frozen RTL with the ECC_INJECT change) and the flow of
-commit f262dbf, on a new build folder. Flow stages ran at 8 threads and detailed routing at 12.
+``make signoff`` from synthesis on the RTL of commit ee48b7c (the frozen RTL with the ECC_INJECT change), on a new build
+folder. Synthesis to routing ran with the flow of commit f262dbf, and the finish, our checks and the sign-off command
+with that of commit f753a20, after the two fixes to the finish below. Flow stages ran at 8 threads and detailed routing
+at 12.
 
 Changes since the first pass
 ----------------------------
@@ -29,7 +31,7 @@ Stages
      - Result
    * - synthesis
      - 3 min
-     - 54,854 cells
+     - 54,854 cells in Yosys's count (54,838 in sign-off's)
    * - floorplan, placement
      - 10 min
      - 52.0% over the L core (54,379 um2); the placed database passed our placement check, sign-off's early run and the
