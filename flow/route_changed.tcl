@@ -61,6 +61,9 @@ proc shape_in_bins {bins level x_low y_low x_high y_high} {
 
 # Holds a routed net, or destroys its wire when a shape lies in a keep-out box, such as the lower layers over a
 # changed cell, whose pins the router must be free to reach.
+# The wire's shapes are copied as stripes. The router extends a special shape of the default type by half its width
+# at each end, so it saw the held wires longer than they are and missed corner and line-end rules at their real
+# ends: 591 markers round the 362 wires that the third pass's repair changed. A stripe is read at its true length.
 proc hold_net {net bins} {
   set wire [$net getWire]
   set shapes [wire_shapes $wire]
@@ -76,7 +79,7 @@ proc hold_net {net bins} {
     if {[lindex $shape 0] eq "via"} {
       odb::dbSBox_create $swire [lindex $shape 1] [lindex $shape 2] [lindex $shape 3] NONE
     } else {
-      odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+      odb::dbSBox_create $swire {*}[lrange $shape 1 end] STRIPE
     }
   }
   $wire detach
@@ -106,9 +109,9 @@ proc release_net {name keep_wire} {
   dict unset ::held_nets $name
 }
 
-# Signal nets that the router's DRC report names as a source of a violation, and 1 um round each violation on every
-# layer, where held wires are freed.
-proc report_violations {block report} {
+# Signal nets that a DRC report names as a source of a violation, and 1 um round each violation on every layer,
+# where held wires are freed, unless no margin is asked for.
+proc report_violations {block report {margin 1}} {
   set names {}
   set boxes {}
   set dbu [$block getDbUnitsPerMicron]
@@ -119,7 +122,7 @@ proc report_violations {block report} {
         set net [$block findNet [string range $source 4 end]]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set names [$net getName] 1 }
       }
-    } elseif {[regexp {bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\)} $line -> x1 y1 x2 y2]} {
+    } elseif {$margin && [regexp {bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\)} $line -> x1 y1 x2 y2]} {
       lappend boxes [list [expr {round(($x1 - 1) * $dbu)}] [expr {round(($y1 - 1) * $dbu)}] \
         [expr {round(($x2 + 1) * $dbu)}] [expr {round(($y2 + 1) * $dbu)}] 9]
     }
@@ -154,11 +157,66 @@ proc cell_keep_out {inst} {
     [expr {[$box yMax] + $margin}] 4]
 }
 
+# CHECK OF THE NEW WIRES
+# The router's own count covers only what it saw of the held wiring. Once the held wires are regular again, its
+# checker reads every place where this round routed: 10 um bins round the new wires, joined into runs along each
+# row. Each check reads the design again (about 4 s), and its time grows with the area (about 75 s for 100 um by
+# 100 um at 8 threads) and so does its memory (32 GB for the whole die), so the bins stay small.
+proc check_new_wires {block names report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {10 * $dbu}]
+  set bins [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign [lrange $shape end-3 end] x_low y_low x_high y_high
+      for {set x [expr {($x_low - $dbu) / $step}]} {$x <= ($x_high + $dbu) / $step} {incr x} {
+        for {set y [expr {($y_low - $dbu) / $step}]} {$y <= ($y_high + $dbu) / $step} {incr y} {
+          dict set bins $y $x 1
+        }
+      }
+    }
+  }
+
+  set out [open $report w]
+  set checks 0
+  set markers 0
+  dict for {y row} $bins {
+    set columns [lsort -integer [dict keys $row]]
+    set first [lindex $columns 0]
+    set last $first
+    foreach x [concat [lrange $columns 1 end] end] {
+      if {$x ne "end" && $x == $last + 1} {
+        set last $x
+        continue
+      }
+      set box [list [expr {$first * $step}] [expr {$y * $step}] [expr {($last + 1) * $step}] [expr {($y + 1) * $step}]]
+      set start [clock milliseconds]
+      drt::check_drc -box $box -output_file $report.box
+      puts "route_changed: checked $box in [expr {[clock milliseconds] - $start}] ms"
+      set part [open $report.box]
+      set text [read $part]
+      close $part
+      puts -nonewline $out $text
+      incr markers [regexp -all -line {^violation type:} $text]
+      incr checks
+      set first $x
+      set last $x
+    }
+  }
+  close $out
+  file delete -force $report.box
+  puts "route_changed: $markers markers in $checks checked places round [llength $names] routed nets"
+  return $markers
+}
+
 # ONE ROUND
 # The caller has destroyed the wires of the nets to route and gives the keep-out boxes of the changed cells and
 # pins, and the names of nets to route again. A round holds the rest, routes with at most 10 passes of the router,
-# and attaches the held wires again. It returns nothing when no violation is left, or else the nets of each
-# violation and the places round it where the next round frees the held wires. A pin that the router found without
+# attaches the held wires again and checks round the new wires. It returns nothing when no violation is left, or
+# else the nets of each violation, and for the router's own violations the places round them where the next round
+# frees the held wires. A pin that the router found without
 # access point (DRT-1231), or a net whose global route missed a pin (DRT-0218), clears the places round that net
 # instead. Each round runs in a session of its own (flow/route_again.tcl): a second round in the same session
 # stopped with DRT-0218 on every net that the first had held, because the global router kept their old pins.
@@ -177,12 +235,12 @@ proc route_changed_round {block boxes names report} {
       incr freed
     }
   }
-  set unrouted 0
+  set routed {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend routed [$net getName] }
   }
-  puts "route_changed: [dict size $::held_nets] nets held, $freed freed, $unrouted to route"
+  puts "route_changed: [dict size $::held_nets] nets held, $freed freed, [llength $routed] to route"
 
   global_route -congestion_iterations 30 -allow_congestion
   utl::teeStringBegin
@@ -208,12 +266,20 @@ proc route_changed_round {block boxes names report} {
   }
 
   set violations [detailed_route_num_drvs]
-  if {$violations == 0} {
+  set markers [check_new_wires $block $routed $report.check]
+  if {$violations == 0 && $markers == 0} {
     puts "route_changed: clean"
     return {}
   }
-  lassign [report_violations $block $report] names boxes
-  puts "route_changed: $violations violations, [llength $names] nets in them"
+  set names {}
+  set boxes {}
+  if {$violations > 0} {
+    lassign [report_violations $block $report] names boxes
+  }
+  if {$markers > 0} {
+    set names [lsort -unique [concat $names [lindex [report_violations $block $report.check 0] 0]]]
+  }
+  puts "route_changed: $violations violations from the router, $markers from the check, [llength $names] nets in them"
   if {![llength $names]} {
     error "route_changed: $violations violations left on the changed nets"
   }
