@@ -221,6 +221,16 @@ proc check_new_wires {block names report} {
 # instead. Each round runs in a session of its own (flow/route_again.tcl): a second round in the same session
 # stopped with DRT-0218 on every net that the first had held, because the global router kept their old pins.
 proc route_changed_round {block boxes names report} {
+  # The clock tree's cells and nets are dont_touch, which forbids taking pins off a net, so the mark is lifted while
+  # the round runs.
+  set marked {}
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
+
   set bins [box_bins $boxes]
   set free [dict create]
   foreach name $names { dict set free $name 1 }
@@ -247,6 +257,9 @@ proc route_changed_round {block boxes names report} {
   set failed [catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message]
   set output [utl::teeStringEnd]
   dict for {name held} $::held_nets { release_net $name 1 }
+  foreach object $marked {
+    $object setDoNotTouch 1
+  }
   if {$failed} {
     puts "route_changed: detailed routing stopped: $message"
     if {[regexp {Pin (\S+) does not have access point} $output -> pin]} {
