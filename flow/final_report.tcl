@@ -13,3 +13,17 @@ proc odb::dbObstruction_destroy {obstruction} {
   }
   ::flow_obstruction_destroy $obstruction
 }
+
+# SUPPLY PINS OF THE CLOCK TREE
+# The tree's cells are dont_touch from the tree stage on, and global_connect passes over a dont_touch cell, so the
+# flow's own connection after this hook left the supply pins of 2,338 tree cells on no net in the fourth pass. The
+# mark is lifted while they are connected.
+set marked [lmap inst [[ord::get_db_block] getInsts] { if {![$inst isDoNotTouch]} continue; set inst }]
+foreach inst $marked {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $marked {
+  $inst setDoNotTouch 1
+}
+puts "final_report: supply pins of [llength $marked] dont_touch cells connected"

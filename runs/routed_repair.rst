@@ -106,21 +106,98 @@ first round's "no violation" covers only the rules that it checks against specia
            fail rules/Corner_Spacing/M3: 83 ...
            fail rules/Lef58EolKeepOut/M4: 27 ...
 
-The held wires near the changes must be regular wiring that the router cannot move. The router treats a wire whose
-paths are coded FIXED that way, and never rewrites it. A trial held the nets within 2 um of the outlines of the freed nets'
-old wires and of the changed nets' cells as FIXED (37,843 nets, each wire coded again with its patches read from the wire's
-raw data, which came back identical on all 60,465 nets of the database) and the rest as special wiring. It needed
-33.5 GB at 6 threads and had 731 violations 30% through its first pass after 10 minutes, no faster than a plain
-detailed route, and an ECO run beside it was killed for memory. It was stopped, and the flow keeps the special
-wiring alone. Holding as FIXED only the wires within reach of the new routes' own guides, rather than of the freed
-nets' whole outlines, is the next step.
+A trial held the nets near the changes as regular wiring coded FIXED instead (37,843 nets, each wire coded again with
+its patches read from the wire's raw data). It needed 33.5 GB at 6 threads, had 731 violations 30% through its first
+pass after 10 minutes, and was stopped.
+
+The cause: held wiring at the wrong length
+------------------------------------------
+
+The router's checker does apply corner and line-end rules to special wiring, but the router reads a special shape of the
+default shape type as a centre line extended by half its width at each end. Our copies used the default type, so every
+held wire reached half a width past its real end, and the router placed new wires against ends that were not there. We
+showed it with the router's checker (``check_drc``) on a 20 um box of the third pass's repaired database, round the
+first violation of the list above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clknet_leaf_5_gen_bank[3].u_bank.data_clk`` held as
+     - Markers in the box
+     - Corner spacing with ``_02787_``
+   * - regular wiring (as repaired)
+     - 11
+     - reported
+   * - special wiring, default shape type (the flow of the third pass)
+     - 10
+     - missed
+   * - special wiring, stripes
+     - 11
+     - reported
+   * - regular wiring coded FIXED
+     - 11
+     - reported
+
+``flow/route_changed.tcl`` now copies held wires as stripes, which the router reads at their true length. After the
+router, a round also runs ``check_drc`` in 10 um bins round every new wire, once the held wires are regular again, and
+the next round routes the nets of each marker. On the third pass's repaired database that check found 591 markers
+round its 362 changed wires (against sign-off's 172 in the tiles that it read). Read from the database, the checker
+also marks single nets where the router reported none (40 of 43 markers in a 50 um by 40 um box of the fourth pass's
+untouched router output were on one net), so only markers between two objects, one of them newly routed, count, and a
+round that leaves markers on the same nets alone ends the rounds and leaves them to sign-off.
+
+Fourth pass
+-----------
+
+The fourth pass's repair (``runs/fourth_pass.rst``) added 118 cells (105 hold buffers, 12 slew buffers and 1 setup
+buffer), resized 5 and swapped 11 to a faster threshold, so 282 nets were routed again and 2,388 more were freed by the
+keep-out round the changed cells:
+
+.. code-block:: text
+
+   route_changed: 58567 nets held, 2388 freed, 2670 to route
+   [INFO DRT-0199]   Number of violations = 7364.
+   [INFO DRT-0199]   Number of violations = 1602.
+   [INFO DRT-0199]   Number of violations = 1101.
+   [INFO DRT-0199]   Number of violations = 100.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 0.
+   route_changed: 7 markers in 33 checked places round 2670 routed nets, 82 more on one object or on held wires alone
+   route_changed: 61226 nets held, 11 freed, 11 to route
+   route_changed: 1 markers in 10 checked places round 11 routed nets, 0 more on one object or on held wires alone
+   route_again: markers left on 2 nets routed again without change: _34726_ _43648_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router time at 12 threads
+     - Peak memory
+     - Counted markers after the round
+   * - 1
+     - 2,670
+     - 27.5 minutes
+     - 30.4 GB
+     - 7 (82 more on one object)
+   * - 2
+     - 11
+     - 1.4 minutes
+     - 7.1 GB
+     - 1, left to sign-off
+
+Before the fix, with its first version of the check and every held wire within 1 um of a marker freed, a second
+round on the third pass's database freed 9,935 nets and had 11,394 violations 60% through its first pass, and a
+fourth pass run that counted single-net markers routed the same 9 nets in three rounds for the same 32 markers. Both
+were stopped.
 
 What is left
 ------------
 
-- The router reads every held wire as a special net, so it still needs 20 GB and several minutes however few nets
-  change.
+- The keep-out of 0.5 um round each changed cell freed 2,388 nets for 134 changed cells, and that first round takes
+  most of the stage's time.
 - The pins of the held nets lose the access points that the first router wrote into the database, so a later router
   session finds them again from scratch.
-- The router checks no corner or line-end rule between a new route and held special wiring, so sign-off finds such
-  violations where it routed (above). This is open as ``kalij_dir:routing`` and ``kalij_dir:drc``.
+- The checker's markers on single nets in untouched router output are not explained; they are left to sign-off's
+  routing check and the deck.
