@@ -34,9 +34,9 @@ $(ECO_STAMPS)/route.done: $(ECO_BASE_FINISHED) $(ECO_BASE_ODB) $(ECO_BASE_SPEF) 
 	$(HEAVY_LOCK) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/revised_floorplan.tcl RUN_LOG_NAME_STEM=5_9_revised_floorplan \
 		ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_BASE_SPEF=$(abspath $(ECO_BASE_SPEF)) ROUTE_NEXT=$(ECO_ROUTE_NEXT)
 	grep -q '^revised_floorplan: written' $(ECO_LOGS)/5_9_revised_floorplan.log
-	for round in 2 3 4; do \
+	for step in 1 2 3 4 5 6 7; do \
 		if [ -f $(ECO_ROUTE_NEXT) ]; then \
-			$(HEAVY_LOCK) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl RUN_LOG_NAME_STEM=5_9_route_round$$round \
+			$(HEAVY_LOCK) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl RUN_LOG_NAME_STEM=5_9_route_step$$step \
 				ROUTE_ODB=5_2_route.odb ROUTE_SDC=5_2_route.sdc ROUTE_NEXT=$(ECO_ROUTE_NEXT) \
 				ROUTE_REPORT=$(abspath $(ECO_BUILD))/reports/asap7/kalij_dir/eco/5_2_eco_drc.rpt || exit 1; \
 		fi; \

@@ -238,9 +238,9 @@ proc check_new_wires {block names report} {
 # ONE ROUND
 # The caller has destroyed the wires of the nets to route and gives the keep-out boxes of the changed cells and
 # pins, and the names of nets to route again. A round holds the rest, routes with at most 10 passes of the router,
-# attaches the held wires again and checks round the new wires. It returns nothing when no violation is left, or
-# else the nets of each violation, and for the router's own violations the places round them where the next round
-# frees the held wires. A pin that the router found without
+# and attaches the held wires again. When the router is clean it returns the nets that it routed, for the check
+# (check_round), and else the nets of each violation and the places round them where the next round frees the held
+# wires. A pin that the router found without
 # access point (DRT-1231), or a net whose global route missed a pin (DRT-0218), clears the places round that net
 # instead. Each round runs in a session of its own (flow/route_again.tcl): a second round in the same session
 # stopped with DRT-0218 on every net that the first had held, because the global router kept their old pins.
@@ -303,32 +303,49 @@ proc route_changed_round {block boxes names report} {
   }
 
   set violations [detailed_route_num_drvs]
-  set markers [check_new_wires $block $routed $report.check]
-  if {$violations == 0 && $markers == 0} {
-    puts "route_changed: clean"
-    return {}
+  if {$violations == 0} {
+    puts "route_changed: router clean, [llength $routed] nets to check"
+    return [list {} {} $routed]
   }
-  set names {}
-  set boxes {}
-  if {$violations > 0} {
-    lassign [report_violations $block $report] names boxes
-  }
-  if {$markers > 0} {
-    set names [lsort -unique [concat $names [lindex [report_violations $block $report.check 0] 0]]]
-  }
-  puts "route_changed: $violations violations from the router, $markers from the check, [llength $names] nets in them"
+  lassign [report_violations $block $report] names boxes
+  puts "route_changed: $violations violations, [llength $names] nets in them"
   if {![llength $names]} {
     error "route_changed: $violations violations left on the changed nets"
   }
   return [list $names $boxes]
 }
 
-# The next round's nets and places, as a script that flow/route_again.tcl reads, or no file when the round was clean.
+# CHECK IN A SESSION OF ITS OWN
+# In the router's session the checker reuses the design that the router loaded, held wires as the router saw them,
+# and found 7 markers round the fourth pass's new wires where a fresh session found 172, the pairs that sign-off
+# listed. So the check runs in a session of its own after each round. It returns the nets of the counted markers for the next
+# round, or nothing, and nothing also when those nets are the ones that the last check named, because rerouting
+# them made no progress.
+proc check_round {block names report last_names} {
+  set markers [check_new_wires $block $names $report]
+  if {$markers == 0} {
+    puts "route_changed: clean"
+    return {}
+  }
+  set again [lindex [report_violations $block $report 0] 0]
+  if {[llength $last_names] && ![llength [lmap name $again { if {$name in $last_names} continue; set name }]]} {
+    puts "route_changed: $markers markers left on [llength $again] nets routed again without change: $again"
+    return {}
+  }
+  puts "route_changed: $markers markers, [llength $again] nets in them"
+  return [list $again {} {} $again]
+}
+
+# The next step as a script that flow/route_again.tcl reads: nets and places to route, or nets to check, and the
+# nets of the last check. No file when nothing is left.
 proc write_next_round {file next} {
   file delete -force $file
   if {![llength $next]} return
+  lassign $next names boxes check last
   set out [open $file w]
-  puts $out [list set next_names [lindex $next 0]]
-  puts $out [list set next_boxes [lindex $next 1]]
+  puts $out [list set next_names $names]
+  puts $out [list set next_boxes $boxes]
+  puts $out [list set check_names $check]
+  puts $out [list set last_names $last]
   close $out
 }
