@@ -127,3 +127,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - -
      - router 0 after 3 passes on 99 nets
      - 0 cells changed of 59,139
+   * - fourth_pass (third skew attempt routed; repair at 0488be5, finish and sign-off at 839d61a)
+     - GDS, views, sign-off in both modes (routing and drc open)
+     - +9.5 extracted (-38.5 before the repair)
+     - 0.0
+     - +2.5 extracted at FF (-12.0 before the repair)
+     - 0
+     - router 0; sign-off's routing check 170, deck 12 (all at the repair's nets); a fresh-session check finds 172
+     - 8,936 (sign-off's cell area); skew 88.2 ps at SS, 60.5 ps at FF

@@ -110,8 +110,8 @@ A trial held the nets near the changes as regular wiring coded FIXED instead (37
 its patches read from the wire's raw data). It needed 33.5 GB at 6 threads, had 731 violations 30% through its first
 pass after 10 minutes, and was stopped.
 
-The cause: held wiring at the wrong length
-------------------------------------------
+Held wiring at the wrong length
+------------------------------
 
 The router's checker does apply corner and line-end rules to special wiring, but the router reads a special shape of the
 default shape type as a centre line extended by half its width at each end. Our copies used the default type, so every
@@ -138,7 +138,8 @@ first violation of the list above:
      - 11
      - reported
 
-``flow/route_changed.tcl`` now copies held wires as stripes, which the router reads at their true length. After the
+``flow/route_changed.tcl`` now copies held wires as stripes, which the router reads at their true length. The
+fourth pass (below) shows that this alone does not remove the violations. After the
 router, a round also runs ``check_drc`` in 10 um bins round every new wire, once the held wires are regular again, and
 the next round routes the nets of each marker. On the third pass's repaired database that check found 591 markers
 round its 362 changed wires (against sign-off's 172 in the tiles that it read). Read from the database, the checker
@@ -192,9 +193,30 @@ round on the third pass's database freed 9,935 nets and had 11,394 violations 60
 fourth pass run that counted single-net markers routed the same 9 nets in three rounds for the same 32 markers. Both
 were stopped.
 
+Sign-off on the fourth pass
+---------------------------
+
+Sign-off's routing check still found 170 violations and the deck 12 markers, each pairing one of the 2,016 nets whose
+wire the repair changed with a held one. Copying held wires as stripes did not remove them, and the check after the
+first round had counted only 7. That check ran in the router's session, where the checker reuses the design that the
+router loaded (its set-up only updates a design that is already loaded) and so saw the held wires as the router did.
+In a fresh session on the repaired database, with the same nets, it found the pairs that sign-off lists:
+
+.. code-block:: text
+
+   route_changed: 172 markers in 33 checked places round 2016 routed nets, 548 more on one object or on held wires alone
+   route_changed: 172 markers, 184 nets in them
+
+The check now runs in a session of its own (``flow/route_again.tcl``) after each round, and the next round routes the
+nets that it names. The make loop runs up to seven such steps. The check step above is that code run on a copy of the
+fourth pass's repaired database; a repair stage with it has not run.
+
 What is left
 ------------
 
+- Whether rounds that route the checked nets converge has not been shown on a full repair.
+- The router itself still does not see corner and line-end conflicts with held wiring, so each round leaves some for
+  the check to find.
 - The keep-out of 0.5 um round each changed cell freed 2,388 nets for 134 changed cells, and that first round takes
   most of the stage's time.
 - The pins of the held nets lose the access points that the first router wrote into the database, so a later router
