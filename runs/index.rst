@@ -135,3 +135,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - router 0; sign-off's routing check 170, deck 12 (all at the repair's nets); a fresh-session check finds 172
      - 8,936 (sign-off's cell area); skew 88.2 ps at SS, 60.5 ps at FF
+   * - revised_floorplan_fourth_pass (ECO on the fourth pass, 839d61a)
+     - ECO, checks, views; the revision's sign-off run stopped before its verdict
+     - +9.3 extracted (request +98.1 at 556 ps, snoop +225.1)
+     - -
+     - +2.6 extracted at FF
+     - -
+     - router 0 after 4 passes on 96 nets; not measured by sign-off
+     - 0 cells changed of 59,918; skew 86.3 ps at SS, 57.9 ps at FF

@@ -7,7 +7,7 @@ cycle, a 32-entry transaction buffer that counts snoop acknowledgments (payload 
 expander with two snoop channels, and a register ring on its own 100 MHz clock. It is built flat in ASAP7 at 900 MHz on an
 L-shaped outline with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Routed slice: SRAM outlines blue, signal metals by layer, M8 and M9 straps pale](runs/img/third_pass_routed.png)
+![Routed slice: SRAM outlines blue, signal metals by layer, M8 and M9 straps pale](runs/img/fourth_pass_routed.png)
 
 ## Status
 
@@ -15,51 +15,50 @@ The RTL is frozen at commit 25b91a2, with two later changes for failing runs (ee
 bank's assertions wait for a first reset; both recorded in the specification). The outline is a box of 399.168 x
 190.080 um with an L core of 54,379 um2, at 52% utilization set at the floorplan.
 
-The base is not signed off. Its latest full run is the third pass (`runs/third_pass.rst`): synthesis to detailed
-routing with `make route` from an empty build folder at commit f21d319, then the repair stage, finish, our own checks
-and the sign-off command at commit d58cf42, whose changes touch only the repair stage's routing. Its verdict:
+The base is not signed off. Its latest full run is the fourth pass (`runs/fourth_pass.rst`): the third pass's
+placement, the tree of the third skew attempt, detailed routing, the repair stage, finish, our own checks and the
+sign-off command, the last three at commit 839d61a, with `--record`. Its verdict:
 
-    SIGNOFF FAIL kalij_dir (not signed off): 22 passed; failed: routing, drc, slack, clocks, electrical
+    SIGNOFF FAIL kalij_dir (not signed off): 25 passed; failed: routing, drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-- Setup, hold and slew are closed: `slack` and `electrical` failed only because their pending rows matched nothing,
-  and those rows are gone. `runs/signoff.csv` holds this run's figures.
-- `routing` and `drc` fail where the repair stage routed its 15 hold buffers: the router held every other wire as
-  special wiring, against which it checks no corner or line-end rule (`runs/routed_repair.rst`).
-- Core clock skew is 118.7 ps at SS on this tree. Three attempts have missed the 70 ps budget. The third (SRAM
-  gates at ICGx4, the tree held at LVT, `runs/clock_skew_third_attempt.rst`) landed after this pass at 41b26d4 and
-  has run only to global routing, where it read 86.7 ps at SS against 106.7 ps on the same placement.
+- Setup, hold, slew, port register skew (`clocks`), the power grid, static drop, power, LVS, equivalence and every
+  bench, coverage and mutant check pass.
+- `routing` (170 violations) and `drc` (12 markers) fail where the repair stage routed beside wires that it held.
+  The check that should have caught them ran in the router's own session and saw what the router saw; run in a
+  fresh session on the same database it finds 172 such markers. The flow now runs it in a session of its own after
+  each round (`runs/routed_repair.rst`), but that version has not yet run through a repair stage.
+- Core clock skew is 88.2 ps at SS and 60.5 ps at FF on the final database, against 118.7 ps at SS in the third
+  pass. Three attempts have missed the base's 70 ps budget, and at SS it also misses the specification's 80 ps.
 
-The revised floorplan's ECO (`eco/`) ran on the third pass's database (`runs/revised_floorplan_third_pass.rst`): the 66
-memory command pins moved with no cell added or moved, the clock tree unchanged (skew 113.2 ps at SS against the
-base's 118.7 ps), request slack 78.5 ps at 556 ps, and GDS and views written. Its sign-off:
+The revised floorplan's ECO ran on the fourth pass's final database (`runs/revised_floorplan_fourth_pass.rst`). It
+moved the memory command pins to the notch's north-facing edge and added, moved or resized no standard cell, and the
+clock tree is unchanged. Core skew is 86.3 ps at SS and 57.9 ps at FF, over the specification's 80 ps at SS. Its
+sign-off run was stopped by a machine stop before it reached the routing, DRC, mutant and record checks, so the
+revision has no verdict from the fourth pass, and it is not signed off. Every class that the run had reported before
+the stop passed.
 
-    SIGNOFF FAIL kalij_dir_eco (not signed off): 26 passed; failed: routing, drc, clocks, record
-
-`frozen`, `equiv` and `slack` passed. Routing, DRC and port skew fail as in the base, and the run was not recorded.
-Release 1.0 has not been made.
-
-The figures below come from the third pass unless a row says otherwise; the bench figures come from its sign-off run.
+The figures below come from the fourth pass unless a row says otherwise; the bench figures come from its sign-off run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput on interleaved traffic | at least 1000 requests per kilocycle | 1000 | bench run `test=workload` |
 | Rate under evictions with sharers | bound 30 / (13 + R) | 390 per kilocycle at R = 60 cycles (bound 411) | bench run `test=evict` |
 | Coverage | 90% of lines and of branches | 100% and 99.7% (717 of 717 lines, 288 of 289 branches) | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 (sign-off proved the 20th equivalent) | sign-off `mutants` |
-| Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,237 logic cells at 7 banks (54,179 after synthesis); 59,139 standard cells routed | sign-off `size`, `final-slvt` |
-| Utilization over the L core | 52% at the floorplan | 53.3% routed | `final-floorplan` |
-| SLVT share | at most 25% of cells | 13.1% of the routed cells | `final-slvt` |
-| Core clock skew | within 80 ps; the base within 70 ps, to leave the ECO 10 ps | 118.7 ps at SS (ours), 111.8 ps (sign-off); closing run 83.9 ps at SS and 93.6 ps at FF; open | `final-skew`, sign-off `clocks` |
-| Port register skew | sign-off's limit, 55.55 ps | 57.0 ps at SS, 76 of 892 port registers over; open | sign-off `clocks` |
-| Setup and hold, `clk` at 900 MHz | no negative slack at SS and FF | setup +6.7 ps at SS, hold +3.4 ps at FF and +6.5 ps at SS, extracted, both modes | sign-off `slack` |
+| Mutants | 85% of all, 70% of control | 100% of all, 95% of control (one survivor, shown unobservable in the specification; one more proved equivalent) | sign-off `mutants` |
+| Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,237 logic cells at 7 banks (54,179 after synthesis); 59,918 standard cells routed | sign-off `size`, `final-slvt` |
+| Utilization over the L core | 52% at the floorplan | 53.4% routed | `final-floorplan` |
+| SLVT share | at most 25% of cells | 12.6% of the routed cells | `final-slvt` |
+| Core clock skew | within 80 ps; the base within 70 ps, to leave the ECO 10 ps | 88.2 ps at SS, 60.5 ps at FF (ours); open | `final-skew` |
+| Port register skew | sign-off's limit, 55.55 ps | within the limit | sign-off `clocks` |
+| Setup and hold, `clk` at 900 MHz | no negative slack at SS and FF | setup +9.5 ps at SS, hold +2.5 ps at FF and +15.4 ps at SS, extracted, both modes | sign-off `slack` |
 | Slew | 0.32 ns | no pin over | sign-off `electrical` |
-| Routing | no overflow, no violation, signals on M2 to M7 | no overflow; router clean after the repair stage; sign-off's routing check 172 violations, all at the repair's nets; open | sign-off `routing` |
-| DRC, LVS | no error beyond a stock block's | 68 markers (M2 and M3 corner-to-corner, M4 and M5 spacing) in the 160 of 800 windows that the deck read, all at the repair's nets; LVS passed (metal traced to the cells' pins, no device extraction in ASAP7) | sign-off `drc`, `lvs` |
+| Routing | no overflow, no violation, signals on M2 to M7 | no overflow; sign-off's routing check 170 violations, all between a net that the repair routed and one that it held; open | sign-off `routing` |
+| DRC, LVS | no error beyond a stock block's | 12 markers (M4 and M5 spacing) in the 160 of 800 windows that the deck read, at the same places; LVS passed (metal traced to the cells' pins, no device extraction in ASAP7) | sign-off `drc`, `lvs` |
 | Static IR drop | 3% per rail, 2% of it the block's own | 1.15% on the worse rail | sign-off `ir` |
-| Power on the workload | | 69.84 mW at TT (estimate: SRAM views are typical only) | sign-off `power` |
+| Power on the workload | | 69.73 mW at TT (estimate: SRAM views are typical only) | sign-off `power` |
 | No unknown control output after reset | four-state simulation | passes on the RTL and the final netlist | `xcheck`, `final-xcheck` |
 | Scan chains shift | every chain | 21 chains shift with no wrong bit | `make finish` |
-| Both revisions signed off | SIGNOFF PASS | base: not signed off; revised floorplan: built on the third pass, not signed off | |
+| Both revisions signed off | SIGNOFF PASS | base: FAIL (routing, drc); revision: no verdict, its run was stopped; open | |
 
 The open items, each with its figure and reason, are listed in `signoff/pending`. Besides them:
 
@@ -70,10 +69,14 @@ The open items, each with its figure and reason, are listed in `signoff/pending`
   flight. It still catches the TSB counter mutant at only one point of its sweep.
 - The synthesized netlist names the checkout's path in its source attributes, so the same RTL synthesized in another
   checkout gives a netlist that differs in text, and the flow's stages after synthesis run again.
-- The repair stage routes its changed nets in rounds, each in a session of its own. The third pass needed one round;
-  a second round in a session of its own has not yet run.
+- Extraction of the router's database read setup 45 ps worse in the fourth pass than in the third on the same
+  placement; the repair stage closed it, but the gap between the global-route estimate and extraction on the bank
+  `result` paths is not explained.
+- The repair stage frees every net with wires up to M4 within 0.5 um of a changed cell; for 134 changed cells that
+  was 2,388 nets, and their first round took 27.5 minutes.
 - The held wiring's pins lose the access points that the first router wrote, so a later router session finds them
   again.
+- The chain-splitting procedure is written twice, in `flow/scan_stitch.tcl` and `flow/scan_reorder.tcl`.
 
 ## Layout of the repository
 
