@@ -125,7 +125,9 @@ Everything else
    the RTL and the final netlist, the SLVT share and the floorplan check. ``final-skew`` failed at 88.2 ps against
    70 ps.
 
-``runs/signoff.csv`` holds this run's figures, recorded with ``--record``.
+The run renewed ``runs/signoff.csv`` with ``--record`` in the checkout that it ran in, and that file was lost with the
+build machine before it was copied into the repository. ``runs/signoff.csv`` therefore still holds the third pass's
+figures, and the record check of the next run compares with those.
 
 .. image:: img/fourth_pass_routed.png
    :width: 600

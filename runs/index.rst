@@ -143,3 +143,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - -
      - router 0 after 4 passes on 96 nets; not measured by sign-off
      - 0 cells changed of 59,918; skew 86.3 ps at SS, 57.9 ps at FF
+   * - fifth_pass (36ba30f, from an empty build folder; stopped in the repair stage)
+     - repair stage, routing rounds
+     - -38.5 extracted before the repair
+     - -
+     - -12.0 extracted at FF before the repair
+     - 0
+     - router 0 after 7 passes; fresh-session check after repair round 1: 177 markers on 191 nets; round 2 stopped
+     - -

@@ -214,7 +214,9 @@ fourth pass's repaired database; a repair stage with it has not run.
 What is left
 ------------
 
-- Whether rounds that route the checked nets converge has not been shown on a full repair.
+- In the fifth pass (``runs/fifth_pass.rst``) the check in a session of its own found 177 markers on 191 nets after
+  the first round, so it finds sign-off's violations before the finish. Whether the rounds that route those nets
+  converge has not been shown: that pass was stopped in the second round.
 - The router itself still does not see corner and line-end conflicts with held wiring, so each round leaves some for
   the check to find.
 - The keep-out of 0.5 um round each changed cell freed 2,388 nets for 134 changed cells, and that first round takes

@@ -17,7 +17,8 @@ bank's assertions wait for a first reset; both recorded in the specification). T
 
 The base is not signed off. Its latest full run is the fourth pass (`runs/fourth_pass.rst`): the third pass's
 placement, the tree of the third skew attempt, detailed routing, the repair stage, finish, our own checks and the
-sign-off command, the last three at commit 839d61a, with `--record`. Its verdict:
+sign-off command, the last three at commit 839d61a, with `--record` (the record file it renewed was lost with the
+build machine, so `runs/signoff.csv` still holds the third pass's figures). Its verdict:
 
     SIGNOFF FAIL kalij_dir (not signed off): 25 passed; failed: routing, drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
@@ -26,7 +27,10 @@ sign-off command, the last three at commit 839d61a, with `--record`. Its verdict
 - `routing` (170 violations) and `drc` (12 markers) fail where the repair stage routed beside wires that it held.
   The check that should have caught them ran in the router's own session and saw what the router saw; run in a
   fresh session on the same database it finds 172 such markers. The flow now runs it in a session of its own after
-  each round (`runs/routed_repair.rst`), but that version has not yet run through a repair stage.
+  each round (`runs/routed_repair.rst`). A fifth pass from an empty build folder at commit 36ba30f
+  (`runs/fifth_pass.rst`) repeated the fourth up to the repair stage and was stopped in it. Its check in a session of its own
+  found 177 markers between new and held nets after the first round, as sign-off did on the fourth pass, but the
+  second round, which routes their 191 nets, had not ended when the pass was stopped.
 - Core clock skew is 88.2 ps at SS and 60.5 ps at FF on the final database, against 118.7 ps at SS in the third
   pass. Three attempts have missed the base's 70 ps budget, and at SS it also misses the specification's 80 ps.
 
@@ -36,6 +40,8 @@ clock tree is unchanged. Core skew is 86.3 ps at SS and 57.9 ps at FF, over the 
 sign-off run was stopped by a machine stop before it reached the routing, DRC, mutant and record checks, so the
 revision has no verdict from the fourth pass, and it is not signed off. Every class that the run had reported before
 the stop passed.
+
+Release 1.0 is not made, because neither revision is signed off.
 
 The figures below come from the fourth pass unless a row says otherwise; the bench figures come from its sign-off run.
 
@@ -110,6 +116,6 @@ needs the Debian package `rumur`.
 | `make repair` | the repair stage on the routed database: extraction in a session of its own, then slew, setup and hold repair on the extracted parasitics, and detailed routing of the changed nets with the rest of the wiring held, in rounds of a session each, when a cell was added or resized |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session each), netlist, SPEF, SDC |
 | `make eco`, `make eco-checks`, `make eco-views` | the revised floorplan's ECO on the base's final database (`FLOW_VARIANT=eco`), then its checks (skew, change list and 3% bound with a bad case, clock-tree comparison, budgets with a bad case) and its views |
-| `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew against the base's 70 ps budget, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); then the ECO, its checks, views and sign-off (`signoff/kalij_dir_eco.toml`). `build/signoff_steps.txt` lists each step's outcome. Detailed routing and each sign-off run hold one lock (`build/heavy.lock`), because each takes about 30 GB. The base takes about four hours (flow stages at 8 threads, detailed routing at 12) |
+| `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew against the base's 70 ps budget, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); then the ECO, its checks, views and sign-off (`signoff/kalij_dir_eco.toml`). `build/signoff_steps.txt` lists each step's outcome. Detailed routing and each sign-off run hold one lock (`build/heavy.lock`), because each takes about 30 GB. Flow stages run at 8 threads and detailed routing at 12. In the fifth pass on the present build machine, synthesis through detailed routing took 4 h 5 min, of which detailed routing took 2 h 31 min; the repair stage, the finish and the sign-off runs come on top |
 
-The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (16 minutes on the build machine).
+The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (25.5 minutes on a clean clone of commit 36ba30f, run beside the fifth pass's synthesis and placement).
