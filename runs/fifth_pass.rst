@@ -18,7 +18,7 @@ Stages
      - Figure
    * - synthesis
      - 5 min 30 s
-     - same netlist as the fourth pass
+     -
    * - floorplan, macros, taps, grid
      - 3 min 50 s
      -
