@@ -23,25 +23,18 @@ ECO_RUN = $(ECO_MAKE) run
 	eco-budgets eco-budgets-cases
 
 # ECO STAGE
-# Its detailed routing holds the base's wires and routes only the changed nets (flow/route_changed.tcl), but the
-# router still reads the whole die, so the stage holds HEAVY_LOCK.
-ECO_INPUTS = eco/revised_floorplan.tcl eco/fill.tcl $(ECO_SDC) flow/floorplan_util.tcl flow/route_changed.tcl \
-	flow/route_again.tcl
-ECO_ROUTE_NEXT = $(abspath $(ECO_RESULTS))/5_2_route_next.tcl
+# Its detailed routing keeps the base's wires and routes the changed nets (route-plain in flow/Makefile.inc). The
+# router reads the whole die, so the stage holds HEAVY_LOCK.
+ECO_INPUTS = eco/revised_floorplan.tcl eco/fill.tcl $(ECO_SDC) flow/floorplan_util.tcl flow/route_plain.tcl
 $(ECO_STAMPS)/route.done: $(ECO_BASE_FINISHED) $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(ECO_INPUTS)
 	@mkdir -p $(ECO_STAMPS) $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	$(HEAVY_LOCK) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/revised_floorplan.tcl RUN_LOG_NAME_STEM=5_9_revised_floorplan \
-		ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_BASE_SPEF=$(abspath $(ECO_BASE_SPEF)) ROUTE_NEXT=$(ECO_ROUTE_NEXT)
+		ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_BASE_SPEF=$(abspath $(ECO_BASE_SPEF))
 	grep -q '^revised_floorplan: written' $(ECO_LOGS)/5_9_revised_floorplan.log
-	for step in 1 2 3 4 5 6 7; do \
-		if [ -f $(ECO_ROUTE_NEXT) ]; then \
-			$(HEAVY_LOCK) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl RUN_LOG_NAME_STEM=5_9_route_step$$step \
-				ROUTE_ODB=5_2_route.odb ROUTE_SDC=5_2_route.sdc ROUTE_NEXT=$(ECO_ROUTE_NEXT) \
-				ROUTE_REPORT=$(abspath $(ECO_BUILD))/reports/asap7/kalij_dir/eco/5_2_eco_drc.rpt || exit 1; \
-		fi; \
-	done
-	test ! -f $(ECO_ROUTE_NEXT)
+	if [ -f $(ECO_RESULTS)/5_2_unrouted.odb ]; then \
+		$(call route-plain,$(ECO_RUN) NUM_CORES=$(ROUTE_THREADS),$(ECO_LOGS),$(ECO_RESULTS),$(abspath $(ECO_BUILD))/reports/asap7/kalij_dir/eco,5_2_unrouted.odb,5_2_route.sdc,5_9_route); \
+	fi
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/fill.tcl RUN_LOG_NAME_STEM=5_9_fill
 	grep -q '^eco fill: written' $(ECO_LOGS)/5_9_fill.log
 	touch $@

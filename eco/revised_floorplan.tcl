@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. flow floorplan_util.tcl]
-source [file join [file dirname [info script]] .. flow route_changed.tcl]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_BASE_ODB)
@@ -189,15 +188,13 @@ if {$setup_miss || $hold_miss} {
 }
 
 # NETS TO ROUTE AGAIN
-# The nets of the moved pins and of every changed cell. The router may clear the lower layers over each changed cell
-# and every layer within 1 um of a moved pin. The rest of the base's wiring is held (flow/route_changed.tcl).
+# The nets of the moved pins, which lost their wires above, and of every changed cell. flow/route_plain.tcl routes
+# them in a session of its own, with every other wire of the base kept.
 set touched [dict create]
-set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  lappend boxes [cell_keep_out $inst]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -209,26 +206,18 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-foreach name $names {
-  set box [[$block findBTerm $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] \
-    [expr {[$box yMax] + $dbu}] 7]
-}
 puts "revised_floorplan: $changed instances added or resized, [dict size $touched] nets of changed cells routed again"
 if {$setup_miss || $hold_miss} {
   global_route -end_incremental -allow_congestion
 }
 
-# DETAILED ROUTING
-# The first round of flow/route_changed.tcl runs here, and further rounds each in a session of their own
-# (flow/route_again.tcl). eco/fill.tcl then checks the routing and fills. SKIP_DETAILED_ROUTE stops at the guides,
-# as in the flow's own step.
+# The database without the new wires goes to flow/route_plain.tcl, and eco/fill.tcl then checks the routing and
+# fills. SKIP_DETAILED_ROUTE stops at the guides, as in the flow's own step.
 orfs_write_sdc $::env(RESULTS_DIR)/5_2_route.sdc
 if {$::env(SKIP_DETAILED_ROUTE)} {
-  file delete -force $::env(ROUTE_NEXT)
   puts "revised_floorplan: detailed routing skipped"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 } else {
-  write_next_round $::env(ROUTE_NEXT) [route_changed_round $block $boxes {} $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+  orfs_write_db $::env(RESULTS_DIR)/5_2_unrouted.odb
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 puts "revised_floorplan: written to $::env(RESULTS_DIR)"

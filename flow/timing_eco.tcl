@@ -1,7 +1,7 @@
-# Run through the flow's `run` target. Reads the router's database (5_2_route_drt.odb), repairs the setup and hold
-# misses that extraction shows, routes the changed nets again and writes 5_2_route.odb for the fill and finish.
+# Run through the flow's `run` target. Reads the router's database (5_2_route_drt.odb) and repairs the setup and hold
+# misses that extraction shows. Where no cell changes it writes 5_2_route.odb for the fill and finish; otherwise it
+# writes 5_4_repaired.odb, whose changed nets have lost their wires, for flow/route_plain.tcl to route.
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] route_changed.tcl]
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -87,9 +87,8 @@ if {$added || $resized} {
   }
 
   # NETS TO ROUTE AGAIN
-  # The nets of every changed cell. flow/route_changed.tcl holds the other wires and frees those that lie over a
-  # changed cell or meet a violation.
-  set boxes {}
+  # The nets of every changed cell lose their wires. flow/route_plain.tcl routes them with every other wire kept.
+  set changed 0
   set moved 0
   set touched [dict create]
   foreach inst [$block getInsts] {
@@ -97,7 +96,7 @@ if {$added || $resized} {
     set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] ne [lrange $now 0 1]} { incr moved }
-    lappend boxes [cell_keep_out $inst]
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -110,11 +109,9 @@ if {$added || $resized} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "timing_eco: [llength $boxes] instances added, moved or resized ($moved moved), [dict size $touched] nets\
+  puts "timing_eco: $changed instances added, moved or resized ($moved moved), [dict size $touched] nets\
     routed again"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_repaired.odb
-  write_next_round $::env(ROUTE_NEXT) [route_changed_round $block $boxes {} $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  check_antennas
+  set output 5_4_repaired.odb
 
   # The changed nets go back to placement estimates, the rest keep their extracted parasitics.
   estimate_parasitics -placement
@@ -122,11 +119,11 @@ if {$added || $resized} {
     read_spef -corner $corner $spef
   }
 } else {
-  file delete -force $::env(ROUTE_NEXT)
+  set output 5_2_route.odb
   puts "timing_eco: no cell added or resized, so no net is routed again"
 }
 puts "timing_eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-puts "timing_eco: written"
+orfs_write_db $::env(RESULTS_DIR)/$output
+puts "timing_eco: written $output"
