@@ -35,9 +35,11 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Slew first, then setup, then hold with scan_en free for the chain inputs, then the functional hold margin, as
 # after global routing. Pin swaps and clones would change connections that the router then has to find again, so
-# they are left out here.
+# they are left out here. A threshold swap keeps the cell's outline and pins and needs no new wire, so setup is
+# repaired by swaps alone first, and sizing and buffers take only what is left.
 puts "timing_eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -sequence vt_swap -verbose
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose} message]} {
