@@ -64,8 +64,12 @@ if {![grt::have_routes]} {
 global_route -start_incremental
 foreach net $unrouted {
   set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch $dont_touch
 }
 global_route -end_incremental -congestion_report_file [file rootname $::env(ROUTE_REPORT)]_congestion.rpt
 

@@ -73,13 +73,14 @@ puts "timing_eco: $added cells added, $resized resized, $swapped threshold volta
 
 if {$added || $resized} {
   # LEGALIZATION
-  # Cells that the repair left alone are locked, so that only new and resized cells move. Unlocked, the legalizer
-  # moved 1,578 cells for 40 new buffers in a trial.
+  # Cells that the repair left alone or only swapped to another threshold are locked, so that only new and resized
+  # cells move. Unlocked, the legalizer moved 1,578 cells for 40 new buffers in a trial.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+    set master [regsub {_(L|SL)$} [[$inst getMaster] getName] {}]
+    if {[regsub {_(L|SL)$} [lindex [dict get $before $name] 2] {}] ne $master} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -89,15 +90,19 @@ if {$added || $resized} {
   }
 
   # NETS TO ROUTE AGAIN
-  # The nets of every changed cell lose their wires. flow/route_plain.tcl routes them with every other wire kept.
+  # The nets of every added, moved or resized cell lose their wires, and flow/route_plain.tcl routes them with every
+  # other wire kept. A threshold swap keeps its wires.
   set changed 0
   set moved 0
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] ne [lrange $now 0 1]} { incr moved }
+    set now [list {*}[$inst getLocation] [regsub {_(L|SL)$} [[$inst getMaster] getName] {}]]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] x y master
+      if {[list $x $y [regsub {_(L|SL)$} $master {}]] eq $now} continue
+      if {[list $x $y] ne [lrange $now 0 1]} { incr moved }
+    }
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
