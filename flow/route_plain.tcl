@@ -65,11 +65,13 @@ global_route -start_incremental
 foreach net $unrouted {
   set iterm [lindex [$net getITerms] 0]
   set inst [$iterm getInst]
-  set dont_touch [$inst isDoNotTouch]
+  set marks [list [$inst isDoNotTouch] [$net isDoNotTouch]]
   $inst setDoNotTouch 0
+  $net setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
-  $inst setDoNotTouch $dont_touch
+  $inst setDoNotTouch [lindex $marks 0]
+  $net setDoNotTouch [lindex $marks 1]
 }
 global_route -end_incremental -congestion_report_file [file rootname $::env(ROUTE_REPORT)]_congestion.rpt
 
