@@ -85,8 +85,8 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(ROUTE_REPORT) -verbose 1 {*}$arguments
+append_env_var arguments ROUTED_REPAIR_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(ROUTE_REPORT) -drc_report_iter_step 1 -verbose 1 {*}$arguments
 
 if {![design_is_routed]} {
   error "route_plain: the design has unrouted nets"
