@@ -82,10 +82,11 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # Hold on the extracted database is repaired to 3 ps, not to HOLD_SLACK_MARGIN, because only the changed nets are
 # estimated there.
 export ROUTED_HOLD_MARGIN = 3
-# The router that routes the repair's nets reads every other wire from the database. In the sixth pass, 1,096 M1 and
-# 587 M2 spacing violations stood unchanged from its first to its third iteration while the rest fell from 467 to 16,
-# so it stops after six.
-export ROUTED_REPAIR_END_ITERATION = 6
+# The router that routes the repair's nets reads every other wire back from the database, and each of its
+# iterations takes 5 to 15 minutes. In the sixth pass 1,683 M1 and M2 spacing violations, most at clock nets, stood
+# for three iterations and went in the fourth, and the router was clean after six. It stops after ten, and sign-off
+# judges what is left.
+export ROUTED_REPAIR_END_ITERATION = 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

@@ -1,8 +1,8 @@
-# Run through the flow's `run` target. Reads the router's database (5_2_route_drt.odb) and repairs the setup and hold
-# misses that extraction shows. Where no cell changes it writes 5_2_route.odb for the fill and finish; otherwise it
-# writes 5_4_repaired.odb, whose changed nets have lost their wires, for flow/route_plain.tcl to route.
+# Run through the flow's `run` target, with REPAIR_ODB in the results folder. Reads that routed database and repairs
+# the setup and hold misses that extraction shows. Where no cell changes it writes 5_2_route.odb for the fill and
+# finish; otherwise it writes 5_4_repaired.odb, whose changed nets have lost their wires, for flow/route_plain.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design $::env(REPAIR_ODB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(KALIJ_SDC)
