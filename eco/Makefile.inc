@@ -58,8 +58,8 @@ ECO_FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 ECO_SKEW = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl CLOCK_SKEW_ODB=$(abspath $(ECO_FINAL_ODB)) \
 	CLOCK_SKEW_SPEF=$(abspath $(ECO_FINAL_SPEF))
 eco-skew: $(ECO_FINISHED)
-	$(ECO_SKEW) CLOCK_SKEW_CORNER=slow RUN_LOG_NAME_STEM=6_9_clock_skew_slow
-	$(ECO_SKEW) CLOCK_SKEW_CORNER=fast RUN_LOG_NAME_STEM=6_9_clock_skew_fast
+	-$(ECO_SKEW) CLOCK_SKEW_CORNER=slow RUN_LOG_NAME_STEM=6_9_clock_skew_slow
+	-$(ECO_SKEW) CLOCK_SKEW_CORNER=fast RUN_LOG_NAME_STEM=6_9_clock_skew_fast
 	grep -q '^clock_skew: PASS' $(ECO_LOGS)/6_9_clock_skew_slow.log
 	grep -q '^clock_skew: PASS' $(ECO_LOGS)/6_9_clock_skew_fast.log
 

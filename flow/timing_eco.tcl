@@ -41,13 +41,37 @@ puts "timing_eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -sequence vt_swap -verbose
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+
+# In a second round on the sixth pass, hold repair read two misses of -2.5 ps as met without changing them, and a
+# fresh read of the extraction showed them again. The extraction is read again before each hold step and before the
+# check of what is left, so that only new nets keep estimates.
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose} message]} {
   puts "timing_eco: hold repair with scan_en free stopped: $message"
 }
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 set_case_analysis 0 [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
   puts "timing_eco: hold repair stopped: $message"
+}
+
+# HOLD MISSES LEFT BY THE REPAIR
+# Each pin that still misses gets a buffer of its own right ahead of it.
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set index 0
+foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 20 -slack_max 0] {
+  set pin [get_full_name [[$end vertex] pin]]
+  puts "timing_eco: hold [format %.1f [expr {[$end slack] * 1e12}]] ps left at $pin, buffered"
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name hold_left_$index \
+    -net_name hold_left_net_$index
+  incr index
 }
 puts "timing_eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
