@@ -151,3 +151,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - router 0 after 7 passes; fresh-session check after repair round 1: 177 markers on 191 nets; round 2 stopped
      - -
+   * - sixth_pass (empty build folder; plain routing of the repair; repair, finish and sign-off at 49c2eed)
+     - GDS, views, sign-off in the base's modes (slack open)
+     - -11.4 extracted (-38.5 before the repair)
+     - -32.5
+     - -2.5 extracted at FF (-12.0 before the repair)
+     - 0
+     - router 0 after 7 passes; repair's router 0 after 6; sign-off's routing check and deck clean
+     - 8,936 (sign-off's cell area); skew 93.7 ps at SS, 63.3 ps at FF

@@ -211,17 +211,52 @@ The check now runs in a session of its own (``flow/route_again.tcl``) after each
 nets that it names. The make loop runs up to seven such steps. The check step above is that code run on a copy of the
 fourth pass's repaired database; a repair stage with it has not run.
 
+Plain routing (sixth pass)
+--------------------------
+
+The held wiring never gave a router that checks every rule against its neighbours, so the sixth pass drops it.
+``flow/route_plain.tcl`` reads the repaired database in a session of its own, in which only the nets of added, moved
+or resized cells have lost their wires. An incremental global route gives those nets routes (each is taken off one
+of its pins and put back, which marks it changed), and a plain ``detailed_route`` follows, in which every other net
+keeps its wire as regular wiring that the router checks against every rule and may rip up. A stop on DRT-1231 lists
+the pin, frees its net too, and routes again, four attempts at most. Threshold swaps keep their wires, because the L
+and SL views of a cell differ only in their threshold layers. On a small stock block (one buffer added, two nets) the
+router kept 424 of 441 wires and ended clean.
+
+On the sixth pass's repair (117 cells added, one resized, 237 nets) the router was clean after six iterations, in
+a router time of 40.5 minutes at 14 threads and a peak of 33.2 GB:
+
+.. code-block:: text
+
+   route_plain: 0 nets freed at pins without access, 237 nets to route
+   [INFO DRT-0199]   Number of violations = 2158.
+   [INFO DRT-0199]   Number of violations = 1716.
+   [INFO DRT-0199]   Number of violations = 1699.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   route_plain: written
+
+No pin lost its access point, so no second attempt ran. The violations that the repair's nets brought fell from 467
+to 16 in the first two iterations. 1,096 M1 and 587 M2 spacing violations stood unchanged through the first three
+iterations and went in the fourth. Of the 1,716 markers after the first iteration, 1,598 name a clock net, most of
+them a skew-trim buffer's net beside VDD or VSS, in places that the repair did not touch. The router that built the
+database had ended with none there, so they come from the wiring read back into a new router session; they were not
+traced further. That run had a bound of six iterations and reached no violation at the sixth. The bound is ten since
+(``ROUTED_REPAIR_END_ITERATION``), and sign-off's routing check and the deck judge whatever a router leaves.
+
+
 What is left
 ------------
 
-- In the fifth pass (``runs/fifth_pass.rst``) the check in a session of its own found 177 markers on 191 nets after
-  the first round, so it finds sign-off's violations before the finish. Whether the rounds that route those nets
-  converge has not been shown: that pass was stopped in the second round.
-- The router itself still does not see corner and line-end conflicts with held wiring, so each round leaves some for
-  the check to find.
-- The keep-out of 0.5 um round each changed cell freed 2,388 nets for 134 changed cells, and that first round takes
-  most of the stage's time.
-- The pins of the held nets lose the access points that the first router wrote into the database, so a later router
-  session finds them again from scratch.
-- The checker's markers on single nets in untouched router output are not explained; they are left to sign-off's
-  routing check and the deck.
+- The held wiring and its checks (``flow/route_changed.tcl`` and ``flow/route_again.tcl`` up to commit 7d039e6) are
+  gone. Their findings above stand as the record of why.
+- Each plain routing reads the whole die again, so even a small repair costs about 40 minutes of router time.
+- The spacing violations that a new router session finds at untouched clock nets are not explained. The router removed
+  them in its fourth iteration here, but a bound of ten iterations may not always suffice.
+- The finish's extraction of the sixth pass's repaired and routed database misses setup by 11.4 ps and hold by 2.5 ps
+  again (``runs/sixth_pass.rst``). The stage now extracts and repairs its routed result again, three rounds at most;
+  no full pass has run that.
+- A pin without access point (DRT-1231) did not occur in the sixth pass, so the loop that frees its net has run only
+  on a small stock block, with a pin list written by hand.
