@@ -40,10 +40,11 @@ Stages
      - 237 nets; router clean after 6 iterations (2,158, 1,716, 1,699, 5, 1, 1, 0), peak 33.2 GB
    * - finish, GDS and scan shift
      - 9 min
-     - extracted setup -11.4 ps at SS (5 endpoints, TNS -32.5 ps), hold -2.5 ps at FF (2 endpoints); 21 chains shift
+     - extracted setup -11.4 ps at SS (6 endpoints, TNS -32.5 ps), hold -2.5 ps at FF (2 endpoints); 21 chains shift
 
-Detailed routing ran at 14 threads against 12 in the fifth pass and took 59 minutes against 2 h 31 min. It gave the
-fifth pass's violation counts pass by pass, so the thread count did not change its result.
+Detailed routing ran at 14 threads against 12 in the fifth pass and took 59 minutes against 2 h 31 min, on a build
+machine that was faster throughout (the tree took 14 minutes against 21.5). It gave the fifth pass's violation count
+at every pass.
 
 Where extraction misses
 -----------------------
@@ -105,12 +106,13 @@ misses both again:
    gen_bank[4].u_bank.u_ram_hi.u_macro/wd_in[60] (fakeram_256x128)  336.3  333.9   -2.5 (VIOLATED)
 
 The setup misses are again bank 6's result registers, and the hold misses two write data pins of bank 4's SRAMs,
-whose paths already carry a repair buffer (``hold14023``). Before the routing, with placement estimates on the changed
-nets, the repair stage read -10.7 ps and -1.9 ps, so the repair itself left these paths short on that estimate and
-the routing changed them little. Every cell on the failing hold path is LVT, and the flow loads no slower
-threshold, so a threshold swap cannot mend it. VT_TRIAL
+whose paths already carry a repair buffer (``hold14023``). The repair stage's own report after its edits, with
+placement estimates on the changed nets, read -10.7 ps and -1.9 ps, so the misses were there before the routing, and
+the routing changed them little. The second-round trial below shows hold repair reading such misses as met. Every
+cell on the failing hold path is LVT, and the flow loads no slower threshold, so a threshold swap cannot mend it.
 
-Core skew on the final database is 93.7 ps at SS (``final-skew``), against 88.2 ps in the fourth pass.
+Core skew on the final database is 93.7 ps at SS and 63.3 ps at FF (``final-skew``), against 88.2 ps and 60.5 ps in
+the fourth pass.
 
 Sign-off
 --------
@@ -129,10 +131,9 @@ which renewed ``runs/signoff.csv``:
            fail pending/*: nothing fails under the pending row kalij_dir:drc: remove the row
    SIGNOFF FAIL kalij_dir (not signed off): 25 passed; failed: routing, drc, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Routing and DRC are clean for the first time since the second pass: sign-off's routing check finds no violation, and
-the deck finds no marker in the 160 windows that it read, beyond the 15 rules that stock blocks break too and
-that it does not judge. Both fail only on their pending rows, which are removed
-now. Sign-off's slack equals the finish's own extraction to the picosecond. Everything else passed: equivalence,
+Routing and DRC are both clean for the first time. Sign-off's routing check finds no violation, and the deck finds
+no marker in the 160 windows that it read beyond the 15 rules that stock blocks break too, which it does not judge.
+Both fail only on their pending rows, which are removed now. Sign-off's slack equals the finish's own extraction to the picosecond. Everything else passed: equivalence,
 gate-level simulation, LVS, the grid, static drop, electrical, clocks, crossings, power and every bench, coverage and
 mutant check.
 
