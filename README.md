@@ -24,7 +24,7 @@ repair stage and everything after it at commit 49c2eed. Its verdict:
 - Routing and DRC are clean. The repair's nets are now routed by a plain `detailed_route` with every other wire
   kept (`runs/routed_repair.rst`), where the held wiring of the fourth pass left 170 routing violations and 12 deck
   markers. Both checks failed only on their pending rows, which are removed.
-- Slack fails: setup -11.4 ps at SS on 6 endpoints (bank 6's `result` registers) and hold -2.5 ps at FF on two
+- Slack fails: setup -11.4 ps at SS on 6 endpoints (the worst a `result` register of bank 6) and hold -2.5 ps at FF on two
   write data pins of bank 4's SRAMs. The repair closed both on its own reading of the router's extracted database,
   and the final extraction misses them again. The repair stage now repeats extraction and repair on its routed
   result, up to three rounds, and buffers a hold miss that the repair leaves; no full pass has run that yet.
@@ -38,7 +38,8 @@ moved the memory command pins to the notch's north-facing edge and added, moved 
 clock tree is unchanged. Core skew is 86.3 ps at SS and 57.9 ps at FF, over the specification's 80 ps at SS. Its
 sign-off run was stopped by a machine stop before it reached the routing, DRC, mutant and record checks, so the
 revision has no verdict from the fourth pass, and it is not signed off. Every class that the run had reported before
-the stop passed.
+the stop passed. The ECO was not run on the sixth pass. Its routing now uses the repair stage's plain routing, which
+has not yet run on the ECO.
 
 Release 1.0 is not made, because neither revision is signed off.
 
