@@ -201,8 +201,11 @@ The repair stage now reads the extraction again before each hold step and buffer
 with placement estimates on the 15 nets that must be routed again. The stage runs such rounds on its own routed
 result, three at most (6ef5ef5).
 
-The routing of that second round's 15 nets was started in the scratch copy at the end of the session and had not
-ended when the session's work was landed.
+The repaired copy has 35 nets without wires where the repair counted 15 nets whose wires it removed. Among the other
+20 are two leaf clock nets of bank 6 (``clknet_leaf_4_gen_bank[6].u_bank.data_clk`` and
+``clknet_leaf_12_gen_bank[6].u_bank.data_clk``); which step of the repair took their wires is not traced. The routing
+of that second round was started in the scratch copy at the end of the session and had not ended when the session's
+work was landed.
 
 .. image:: img/sixth_pass_routed.png
    :width: 600
