@@ -56,9 +56,10 @@ puts "route_plain: $freed nets freed at pins without access, [llength $unrouted]
 if {![llength $unrouted]} {
   error "route_plain: no net to route"
 }
-# A database without global routes (none is known here) gets them first.
+# A database read from disk leaves the global router without routes, so every net is routed globally first and
+# the changed nets again after that.
 if {![grt::have_routes]} {
-  puts "route_plain: no global routes in the database, so every net is routed globally first"
+  puts "route_plain: no global routes loaded, so every net is routed globally first"
   global_route -congestion_iterations 30
 }
 global_route -start_incremental
