@@ -6,6 +6,7 @@ read_db $::env(ECO_BASE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(KALIJ_SDC)
 source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(KALIJ_SDC)
 set block [ord::get_db_block]
 
+# The flow's dont_use list keeps flip-flops LVT and the repair off the cells that synthesis avoids. Without it, 28 of
+# the sixth pass's 37 threshold swaps went to scan flip-flops.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # PARASITICS
 # Extraction drops the router's patches from the database, so it runs in a session of its own
 # (timing_eco_extract.tcl) and this one reads its SPEF. Every net gets a placement estimate first, so that the nets
