@@ -75,7 +75,9 @@ the next attempt at the skew class.
 Repair
 ------
 
-Setup closed with 37 threshold swaps alone, where the fourth pass also resized 5 cells and added a buffer. A swap
+Setup closed with 37 threshold swaps alone, where the fourth pass also resized 5 cells and added a buffer. 28 of the
+swaps went to scan flip-flops, which the specification keeps LVT, because the repair session did not apply the flow's
+dont_use list; it does now (8e1c471). A swap
 keeps the cell's outline and pins (the L and SL views differ only in their threshold layers), so its wires stay.
 Hold took the same 105 buffers as before and slew 12 buffers and one resized register
 (``gen_bank[0].u_bank.result[59]``, SDFHx1 to SDFHx2), whose clock net was routed again with the other 236 nets.
@@ -204,8 +206,7 @@ result, three at most (6ef5ef5).
 The repaired copy has 35 nets without wires where the repair counted 15 nets whose wires it removed. Among the other
 20 are two leaf clock nets of bank 6 (``clknet_leaf_4_gen_bank[6].u_bank.data_clk`` and
 ``clknet_leaf_12_gen_bank[6].u_bank.data_clk``); which step of the repair took their wires is not traced. The routing
-of that second round was started in the scratch copy at the end of the session and had not ended when the session's
-work was landed.
+of that second round was started in the scratch copy and stopped in its pin access, to land the session's work.
 
 .. image:: img/sixth_pass_routed.png
    :width: 600

@@ -88,6 +88,9 @@ The open items, each with its figure and reason, are listed in `signoff/pending`
   changing them, and a fresh read of the extraction showed them again. Why it reads them so is not traced. The stage
   now reads the extraction again before each hold step and buffers a pin that still misses; that has run only in a
   trial on one database.
+- 28 of the 9,395 flip-flops on the sixth pass's final database are SLVT, where the specification keeps flip-flops
+  LVT: the repair on the routed database swapped them without the flow's dont_use list. The repair stage applies it
+  now, which only a trial on one database has run.
 - The chain-splitting procedure is written twice, in `flow/scan_stitch.tcl` and `flow/scan_reorder.tcl`.
 
 ## Layout of the repository
