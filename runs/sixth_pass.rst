@@ -200,7 +200,8 @@ The repair stage now reads the extraction again before each hold step and buffer
    worst slack max 0.2
    worst slack min 3.2
 
-with placement estimates on the 15 nets that must be routed again. The stage runs such rounds on its own routed
+with placement estimates on the 15 nets that must be routed again. With the dont_use list applied as well
+(8e1c471), the same round closed setup with 8 swaps, none on a flip-flop, and read +0.1 ps setup and +3.2 ps hold. The stage runs such rounds on its own routed
 result, three at most (6ef5ef5).
 
 The repaired copy has 35 nets without wires where the repair counted 15 nets whose wires it removed. Among the other
