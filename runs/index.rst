@@ -159,3 +159,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - router 0 after 7 passes; repair's router 0 after 6; sign-off's routing check and deck clean
      - 8,936 (sign-off's cell area); skew 93.7 ps at SS, 63.3 ps at FF
+   * - clock_arrivals (the sixth pass's final database, estimate against extraction)
+     - analysis of the final database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - skew 86.7 ps estimated, 93.7 ps extracted at SS; extraction earlier by 28 to 72 ps, all above the leaf drivers

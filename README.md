@@ -75,11 +75,11 @@ The open items, each with its figure and reason, are listed in `signoff/pending`
   flight. It still catches the TSB counter mutant at only one point of its sweep.
 - The synthesized netlist names the checkout's path in its source attributes, so the same RTL synthesized in another
   checkout gives a netlist that differs in text, and the flow's stages after synthesis run again.
-- On the router's extracted database every hold miss is an SRAM input of banks 3 and 4 and every setup miss a
-  result register of bank 6. At FF the SRAM clock pin of bank 3 arrives 90 ps after the protocol stage's register
-  that feeds it, where the tree's estimate had every sink within 40.5 ps. The routed clock nets extract at 50.1 ohm/um
-  against the M5 wire (19.3 ohm/um) that the tree is built for, but that alone does not explain the earlier arrivals,
-  and the comparison sink by sink has not been made.
+- Extraction puts every core clock sink 28 to 72 ps earlier than the flow's estimate at SS, all of it in the tree
+  above the leaf drivers, most on the register tree's branch buffers and least on the SRAM clock gates'
+  branches (`runs/clock_arrivals.rst`, `make clock-arrivals`). So the SRAM clock pins come out late against the
+  registers that feed them, which is where the router database misses hold, and the tree's balance, made on an
+  estimate, is lost after routing. Balancing on the extracted database has not been tried.
 - Each plain routing of the repair reads the whole die again and takes about 40 minutes of router time, however few
   nets changed. A new router session also finds about 1,700 spacing violations at untouched clock nets of the
   database that the router left clean; in the sixth pass it removed them in its fourth iteration. Their cause is not
@@ -123,6 +123,7 @@ needs the Debian package `rumur`.
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changed |
 | `make cts`, `make route`, `make finish` | the stages after placement, with the skew check and its bad case, and the scan shift simulation and its bad case |
 | `make repair` | the repair stage on the routed database: extraction in a session of its own, then slew, setup and hold repair on the extracted parasitics (setup by threshold swaps first, which keep their wires, and a buffer ahead of each pin whose hold the repair leaves), and, when a cell was added, moved or resized, a plain detailed routing of the changed nets with every other wire kept, in a session of its own; then the same again on the routed result, three rounds at most |
+| `make clock-arrivals` | on the final database, every clock sink's and tree cell's arrival on the estimate and on the extraction at SS and FF, and where they part (`scripts/compare_arrivals.py`, with a bad case) |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session each), netlist, SPEF, SDC |
 | `make eco`, `make eco-checks`, `make eco-views` | the revised floorplan's ECO on the base's final database (`FLOW_VARIANT=eco`), then its checks (skew, change list and 3% bound with a bad case, clock-tree comparison, budgets with a bad case) and its views |
 | `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew against the base's 70 ps budget, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); then the ECO, its checks, views and sign-off (`signoff/kalij_dir_eco.toml`). `build/signoff_steps.txt` lists each step's outcome. Detailed routing and each sign-off run hold one lock (`build/heavy.lock`), because each takes about 30 GB. Flow stages run at 8 threads and detailed routing at 14. In the sixth pass, synthesis through detailed routing took 1 h 55 min, of which detailed routing took 59 min, the repair stage 50 min and the finish 5 min; the sign-off run comes on top |
