@@ -1,4 +1,4 @@
-# Usage: PICTURE_GDS=6_final.gds PICTURE_PNG=out.png tclsh routed_picture.tcl
+# Usage: PICTURE_GDS=6_final.gds PICTURE_PNG=out.png [PICTURE_WIDTH=900] tclsh routed_picture.tcl
 # Draws the routed layout from the GDS through KLayout's Python module: signal metals M2 to M7, the SRAMs'
 # outlines and the M8 and M9 straps, each in a fixed colour.
 set draw {
@@ -6,7 +6,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-gds, png = sys.argv[1], sys.argv[2]
+gds, png, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -26,7 +26,9 @@ for layer, datatype, color in styles:
     node.dither_pattern = 1
     view.insert_layer(view.end_layers(), node)
 view.zoom_fit()
-view.save_image(png, 900, 420)
+view.save_image(png, width, width * 7 // 15)
 }
-exec $::env(PYTHON_EXE) -c $draw $::env(PICTURE_GDS) $::env(PICTURE_PNG)
+set width 900
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+exec $::env(PYTHON_EXE) -c $draw $::env(PICTURE_GDS) $::env(PICTURE_PNG) $width
 puts "routed picture: $::env(PICTURE_PNG)"
