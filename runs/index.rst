@@ -167,3 +167,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - -
      - -
      - skew 86.7 ps estimated, 93.7 ps extracted at SS; extraction earlier by 28 to 72 ps, all above the leaf drivers
+   * - seventh_pass (repair stage of 739acbc on the sixth pass's routed database, three rounds; finish and sign-off)
+     - GDS, views, sign-off in the base's modes (SIGNOFF PASS after the stale slack row was removed)
+     - +0.3 extracted (-38.5 before the repair)
+     - 0.0
+     - +3.2 extracted at FF (-12.0 before the repair)
+     - 0
+     - repair's router 0 after 7 and after 5 iterations; sign-off's routing check and deck clean
+     - 8,936 (sign-off's cell area); skew 93.4 ps at SS, 63.3 ps at FF
