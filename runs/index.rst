@@ -175,3 +175,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - repair's router 0 after 7 and after 5 iterations; sign-off's routing check and deck clean
      - 8,936 (sign-off's cell area); skew 93.4 ps at SS, 63.3 ps at FF
+   * - revised_floorplan_seventh_pass (ECO on the seventh pass's final database, plain routing)
+     - GDS, views, sign-off of the revision (SIGNOFF PASS)
+     - +0.04 extracted
+     - 0.0
+     - +3.1 extracted at FF
+     - 0
+     - router 0 after 4 iterations; sign-off's routing check and deck clean
+     - 8,936; 0 cells added or moved; skew 93.8 ps at SS, 63.4 ps at FF
