@@ -183,3 +183,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - router 0 after 4 iterations; sign-off's routing check and deck clean
      - 8,936; 0 cells added or moved; skew 93.8 ps at SS, 63.4 ps at FF
+   * - release_1_0 (both configurations with ``--release`` on the seventh pass's databases)
+     - release runs of the base and the revision
+     - +0.3 (base), +0.04 (revision)
+     - 0.0
+     - +3.2 (base), +3.1 (revision) at FF
+     - 0
+     - clean in both
+     - 8,936; SIGNOFF PASS for both; not signed off for core skew (93.4 and 93.8 ps at SS)
