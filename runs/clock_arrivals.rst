@@ -71,10 +71,8 @@ What follows for the skew class
 The tree is balanced on an estimate that overstates some branches' stage delays much more than others', and no
 estimate that the flow makes before routing reproduces the extracted arrivals branch by branch (standard deviation
 9.4 ps at SS over the leaf drivers, on the global routes' estimate). The skew that the base must meet is therefore
-set after routing. A fourth attempt would balance the tree on extracted parasitics, for example a skew trim in the
-repair stage on the router's extracted database, where the repair already reads the extraction, with the trim's
-new clock nets routed with the rest. It has not been tried: each try needs a routed database of its own, which is a
-detailed routing of about 33 GB and an hour, and it could not run beside this session's full pass and ECO.
+set after routing. A fourth attempt balances the tree on the router database's extraction, in the repair stage; its trial read
+64.0 ps at SS and 48.5 ps at FF after routing (``runs/clock_skew_fourth_attempt.rst``).
 
 The clock wire estimate that ``flow/wire_rc.tcl`` fits (50.1 ohm/um, 0.158 fF/um) does not help here: set in the same
 session for a placement estimate, it put the input of ``clkbuf_leaf_140_clk_regs`` at 458.7 ps at SS, against 414.0 ps

@@ -191,3 +191,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - clean in both
      - 8,936; SIGNOFF PASS for both; not signed off for core skew (93.4 and 93.8 ps at SS)
+   * - clock_skew_fourth_attempt (trial: 6 trim buffers on the seventh pass's routed database, chosen on its extraction)
+     - plain routing of 12 nets, extraction
+     - +12.4 extracted
+     - 0.0
+     - -9.1 extracted at FF, no repair after the buffers
+     - 0
+     - router 0 after 4 iterations
+     - skew 64.0 ps at SS, 48.5 ps at FF

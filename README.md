@@ -40,7 +40,7 @@ with the configuration of commit d45418b. The bench figures come from the sign-o
 | Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,237 logic cells at 7 banks (54,179 after synthesis); 59,948 standard cells routed | 59,948 | sign-off `size`, `final-slvt` |
 | Utilization over the L core | 52% at the floorplan | 53.4% routed | unchanged (no cell moved) | `final-floorplan` |
 | SLVT share | at most 25% of cells | 12.6% of the routed cells, no SLVT flip-flop | unchanged | `final-slvt` |
-| Core clock skew | within 80 ps; the base within 70 ps, to leave the ECO 10 ps | 93.4 ps at SS, 63.3 ps at FF; open | 93.8 ps at SS, 63.4 ps at FF; open | `final-skew`, `eco-skew` |
+| Core clock skew | within 80 ps; the base within 70 ps, to leave the ECO 10 ps | 93.4 ps at SS, 63.3 ps at FF; open (a trial of the fourth attempt read 64.0 and 48.5 ps) | 93.8 ps at SS, 63.4 ps at FF; open | `final-skew`, `eco-skew` |
 | Clock tree frozen by the ECO | no clock cell added, removed, resized or moved | | none; every sink keeps its driver, arrivals within 1.2 ps | `eco-clock-tree` |
 | Cells added or moved by the ECO | at most 3% of the base's | | 0 of 59,948 | `eco-changes` |
 | Request and snoop budgets | base 444 ps and 467 ps; revision 556 ps | met; timed at the revision's 556 ps, request +98.6 ps and snoop +225.9 ps at SS | request +99.1 ps, snoop +225.8 ps at SS | sign-off `slack`, `eco-clock-tree`, `eco-budgets` (the command cannot bind 556 ps: pending `tool:` row) |
@@ -71,8 +71,11 @@ The open items, each with its figure and reason, are listed in `signoff/pending`
 - Extraction puts every core clock sink 28 to 72 ps earlier than the flow's estimate at SS, all of it in the tree
   above the leaf drivers, most on the register tree's branch buffers and least on the SRAM clock gates'
   branches (`runs/clock_arrivals.rst`, `make clock-arrivals`). So the SRAM clock pins come out late against the
-  registers that feed them, and the tree's balance, made on an estimate, is lost after routing. Balancing on the
-  extracted database has not been tried.
+  registers that feed them, and the tree's balance, made on an estimate, is lost after routing.
+- The fourth skew attempt balances the tree on the router database's extraction, with a buffer ahead of each
+  early branch (`flow/clock_skew_routed.tcl`). In a trial on the seventh pass, six buffers, routed and extracted,
+  gave 64.0 ps at SS and 48.5 ps at FF, with hold at -9.1 ps before any repair (`runs/clock_skew_fourth_attempt.rst`).
+  The step is now the repair stage's first, but no full pass has run it, and release 1.0 does not have it.
 - Each plain routing of the repair reads the whole die again and takes about 30 minutes of router time, however few
   nets changed. A new router session also finds 800 to 2,100 spacing violations in its first iterations at places
   that the repair did not touch, which it removes within seven iterations. Their cause is not traced.
@@ -112,10 +115,10 @@ needs the Debian package `rumur`.
 | `make model` | both Murphi models and their broken cases (outside CI, about 10 minutes) |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changed |
 | `make cts`, `make route`, `make finish` | the stages after placement, with the skew check and its bad case, and the scan shift simulation and its bad case |
-| `make repair` | the repair stage on the routed database: extraction in a session of its own, then slew, setup and hold repair on the extracted parasitics (setup by threshold swaps first, which keep their wires, and a buffer ahead of each pin whose hold the repair leaves), and, when a cell was added, moved or resized, a plain detailed routing of the changed nets with every other wire kept, in a session of its own; then the same again on the routed result, three rounds at most |
+| `make repair` | the repair stage on the routed database: a buffer ahead of each early clock branch, chosen on the router database's extraction and routed as below; then extraction in a session of its own, then slew, setup and hold repair on the extracted parasitics (setup by threshold swaps first, which keep their wires, and a buffer ahead of each pin whose hold the repair leaves), and, when a cell was added, moved or resized, a plain detailed routing of the changed nets with every other wire kept, in a session of its own; then the same again on the routed result, three rounds at most |
 | `make clock-arrivals` | on the final database, every clock sink's and tree cell's arrival on the estimate and on the extraction at SS and FF, and where they part (`scripts/compare_arrivals.py`, with a bad case) |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session each), netlist, SPEF, SDC |
 | `make eco`, `make eco-checks`, `make eco-views` | the revised floorplan's ECO on the base's final database (`FLOW_VARIANT=eco`), then its checks (skew, change list and 3% bound with a bad case, clock-tree comparison, budgets with a bad case) and its views |
 | `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew against the base's 70 ps budget, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); then the ECO, its checks, views and sign-off (`signoff/kalij_dir_eco.toml`). `build/signoff_steps.txt` lists each step's outcome. Detailed routing and each sign-off run hold one lock (`build/heavy.lock`), because each takes about 30 GB. Flow stages run at 8 threads and detailed routing at 14. In the sixth pass, synthesis through detailed routing took 1 h 55 min, of which detailed routing took 59 min. In the seventh, the repair stage took 83 min (three rounds), the finish 10 min, each sign-off run about 25 min and the ECO 35 min |
 
-The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (9 minutes on a clean clone of commit ebb855d with an empty HOME, run alone).
+The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (9 minutes, 516 s, on a clean clone of commit 10b9200 with an empty HOME, run alone).
