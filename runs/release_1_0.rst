@@ -103,7 +103,8 @@ Own checks
 What stays open
 ---------------
 
-- Core skew, on both revisions (``clock_skew``).
+- Core skew, on both revisions (``clock_skew``). A fourth attempt, a trim on the router database's extraction, read
+  64.0 ps at SS in a trial after this release and is now in the repair stage (``runs/clock_skew_fourth_attempt.rst``).
 - The revision's 556 ps budgets are held by our own check, because the command binds the locked budgets first
   (``kalij_dir_eco:sdc``). A trial with a 500 ps SDC on the routed revision passed the command's ``sdc`` and
   ``slack`` checks again in this release's session.

@@ -15,10 +15,11 @@ snoop budgets become 556 ps.
 
 ## Status
 
-Release 1.0 is made from commit 2d5b206: its databases come from the flow of commit 739acbc, whose later commits up to 2d5b206 change no stage's inputs. Neither revision is signed off: the sign-off command gives SIGNOFF PASS
-for both, but core clock skew misses the specification's 80 ps at SS in both, by our own check, after three
-attempts (`signoff/pending`). The release runs of the command (`signoff run --release`) give SIGNOFF PASS for `kalij_dir` and for
-`kalij_dir_eco` (`runs/release_1_0.rst`).
+Release 1.0 is made from commit 2d5b206. Its databases come from the flow of commit 739acbc, and the commits
+between the two change no stage's inputs. Neither revision is signed off. The sign-off command gives SIGNOFF PASS for
+both, in its release mode too (`runs/release_1_0.rst`), but core clock skew misses the specification's 80 ps at SS
+in both by our own check, after three attempts (`signoff/pending`). A fourth attempt, in the repair stage since
+commit d6bb4cf, met the base's 70 ps budget in a trial and has not yet run through a full pass.
 
 The RTL is frozen at commit 25b91a2, with two later changes for failing runs (ee48b7c, ECC_INJECT, and f83cc04, the
 bank's assertions wait for a first reset; both recorded in the specification). The outline is a box of 399.168 x
@@ -121,4 +122,4 @@ needs the Debian package `rumur`.
 | `make eco`, `make eco-checks`, `make eco-views` | the revised floorplan's ECO on the base's final database (`FLOW_VARIANT=eco`), then its checks (skew, change list and 3% bound with a bad case, clock-tree comparison, budgets with a bad case) and its views |
 | `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew against the base's 70 ps budget, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); then the ECO, its checks, views and sign-off (`signoff/kalij_dir_eco.toml`). `build/signoff_steps.txt` lists each step's outcome. Detailed routing and each sign-off run hold one lock (`build/heavy.lock`), because each takes about 30 GB. Flow stages run at 8 threads and detailed routing at 14. In the sixth pass, synthesis through detailed routing took 1 h 55 min, of which detailed routing took 59 min. In the seventh, the repair stage took 83 min (three rounds), the finish 10 min, each sign-off run about 25 min and the ECO 35 min |
 
-The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (9 minutes, 516 s, on a clean clone of commit 10b9200 with an empty HOME, run alone).
+The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (9 minutes, 526 s, on a clean clone of commit d6bb4cf with an empty HOME, run alone).
