@@ -138,21 +138,9 @@ while {[dict size $summary]} {
 }
 
 # SPLIT
-# The same 20 chains of nearly equal length, never split inside a unit.
-set total [llength $flops]
-set chains {}
-set chain {}
-set done 0
-foreach unit $ordered {
-  set target [expr {double($total) * ([llength $chains] + 1) / $chain_count}]
-  if {[llength $chain] && $done + [llength $unit] / 2.0 > $target && [llength $chains] < $chain_count - 1} {
-    lappend chains $chain
-    set chain {}
-  }
-  lappend chain {*}$unit
-  incr done [llength $unit]
-}
-lappend chains $chain
+# The same 20 chains of nearly equal length, never split inside a unit, by the stitch's procedure.
+source [file join [file dirname [info script]] scan_chains.tcl]
+set chains [split_chains $ordered $chain_count]
 
 # RESTITCH
 # A shift hop longer than 15 um gets a buffer beside the flop that drives it, so that the long wire hangs on the

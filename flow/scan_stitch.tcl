@@ -82,26 +82,8 @@ proc shift_order {flops band} {
   return $units
 }
 
-# Splits the units into count chains of nearly equal length, never inside a unit.
-proc split_chains {units count} {
-  set total 0
-  foreach unit $units { incr total [llength $unit] }
-  set chains {}
-  set chain {}
-  set done 0
-  foreach unit $units {
-    set target [expr {double($total) * ([llength $chains] + 1) / $count}]
-    if {[llength $chain] && $done + [llength $unit] / 2.0 > $target && [llength $chains] < $count - 1} {
-      lappend chains $chain
-      set chain {}
-    }
-    lappend chain {*}$unit
-    incr done [llength $unit]
-  }
-  lappend chains $chain
-  return $chains
-}
-
+# Chains of nearly equal length, never split inside a unit (flow/scan_chains.tcl).
+source [file join [file dirname [info script]] scan_chains.tcl]
 set core_chains [split_chains [shift_order $core_flops $band] 20]
 set ring_chains [split_chains [shift_order $ring_flops $band] 1]
 

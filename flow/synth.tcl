@@ -30,5 +30,9 @@ insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
+# Source locations name the checkout's path, so they are taken out: a checkout at another path then writes the
+# same netlist, and the stages after synthesis hash the same.
+setattr -unset src
+setattr -mod -unset src
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
 exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
