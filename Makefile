@@ -6,7 +6,7 @@ CONFIG = signoff/kalij_dir.toml
 include flow/Makefile.inc
 include eco/Makefile.inc
 
-.PHONY: ci bench function model signoff xcheck
+.PHONY: ci bench function model signoff signoff-steps-case xcheck
 
 # FUNCTION
 bench:
@@ -33,34 +33,49 @@ ci-flow: place floorplan-cases
 # One run from the checkout to GDS and the hand-off views, then the sign-off command in both modes and the
 # project's own checks of what the command does not measure. The steps after the finish read only the finished
 # database, so they run side by side. The revised floorplan's ECO follows on the finished base, with its own checks,
-# views and sign-off. Every step runs even when an earlier one fails, and the target fails if any did.
+# views and sign-off. Every step runs even when another one fails, and the target fails if any did.
 # build/signoff_steps.txt lists the outcome of each, and build/signoff_steps/STEP.log holds its output.
 SIGNOFF_STEPS = views signoff-command final-skew final-slvt final-floorplan xcheck final-xcheck
-ECO_STEPS = eco-checks eco-views eco-signoff-command
+ECO_STEPS = eco-skew eco-changes eco-changes-cases eco-clock-tree eco-budgets eco-budgets-cases eco-views \
+	eco-signoff-command
+
+# Steps $(1) side by side, with make arguments $(2), each logged in $(3)/STEP.log and its outcome added to $(3).txt.
+define run-steps
+for step in $(1); do \
+	( if $(MAKE) --no-print-directory $(2) $$step > $(3)/$$step.log 2>&1; \
+	then echo "PASS $$step" >> $(3).txt; else echo "FAIL $$step" >> $(3).txt; fi ) & \
+done; wait
+endef
+
 signoff:
 	@mkdir -p build/signoff_steps
 	@rm -f build/signoff_steps.txt
 	@if $(MAKE) --no-print-directory finish; then echo "PASS finish" >> build/signoff_steps.txt; \
 	else echo "FAIL finish" >> build/signoff_steps.txt; fi
-	@for step in $(SIGNOFF_STEPS); do \
-		( if $(MAKE) --no-print-directory FINISHED= $$step > build/signoff_steps/$$step.log 2>&1; \
-		then echo "PASS $$step" >> build/signoff_steps.txt; \
-		else echo "FAIL $$step" >> build/signoff_steps.txt; fi ) & \
-	done; \
+	@( $(call run-steps,$(SIGNOFF_STEPS),FINISHED=,build/signoff_steps) ) & \
 	if $(MAKE) --no-print-directory FINISHED= ECO_BASE_FINISHED= eco > build/signoff_steps/eco.log 2>&1; \
 	then echo "PASS eco" >> build/signoff_steps.txt; else echo "FAIL eco" >> build/signoff_steps.txt; fi; \
-	for step in $(ECO_STEPS); do \
-		( if $(MAKE) --no-print-directory FINISHED= ECO_FINISHED= ECO_BASE_FINISHED= $$step > build/signoff_steps/$$step.log 2>&1; \
-		then echo "PASS $$step" >> build/signoff_steps.txt; \
-		else echo "FAIL $$step" >> build/signoff_steps.txt; fi ) & \
-	done; wait
+	$(call run-steps,$(ECO_STEPS),FINISHED= ECO_FINISHED= ECO_BASE_FINISHED=,build/signoff_steps); \
+	wait
 	@cat build/signoff_steps.txt
 	@! grep -q '^FAIL' build/signoff_steps.txt
+
+# A revision held to a skew limit of 1 ps must fail its skew step, and the budget steps beside it must still run and
+# pass. Needs the finished revision.
+signoff-steps-case:
+	@mkdir -p build/signoff_steps_case
+	@rm -f build/signoff_steps_case.txt
+	@$(call run-steps,eco-skew eco-budgets eco-budgets-cases,FINISHED= ECO_FINISHED= ECO_SKEW_LIMIT=1,build/signoff_steps_case)
+	cat build/signoff_steps_case.txt
+	grep -q '^FAIL eco-skew$$' build/signoff_steps_case.txt
+	grep -q '^PASS eco-budgets$$' build/signoff_steps_case.txt
+	grep -q '^PASS eco-budgets-cases$$' build/signoff_steps_case.txt
+	grep -q '^clock_skew: FAIL skew .* over 1 ps' build/signoff_steps_case/eco-skew.log
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares each later run with.
 SIGNOFF_ARGS ?=
 signoff-command:
-	flock build/heavy.lock signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff
+	$(HEAVY_LOCK) signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff
 
 # FOUR-STATE SIMULATION
 # No control output may be unknown after reset, in the RTL and in the final netlist. An RTL copy whose queue

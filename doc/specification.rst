@@ -346,6 +346,13 @@ that estimate and the extraction of a routed run (run record "Closure of the bas
   read up to 0.367 ns against the 0.32 ns limit that the estimate had met, 15% over.
 - Hold is repaired to 10 ps before routing and to 3 ps on the extracted database, where only the changed nets are
   estimated.
+- Setup on the extracted database is repaired to 4 ps, which is what the revised floorplan's routing may take from a base
+  path. We timed every endpoint of both revisions' final databases of the seventh pass with the revision's constraints and
+  extracted parasitics (run record "Revised floorplan on the seventh pass"). Apart from the memory command ports and the
+  memory queue registers next to them, which are rerouted and keep over 270 ps of setup slack, the largest loss was 3.4 ps
+  at SS (a scan input) and 1.4 ps among endpoints within 100 ps of failing. The clock arrivals moved by up to 1.2 ps, which
+  accounts for most of it. The ECO stage then repairs only what its own extraction shows negative, with threshold swaps
+  and new buffers, so no cell of the base moves.
 
 Skew budget
 ~~~~~~~~~~~

@@ -24,8 +24,12 @@ ECO_RUN = $(ECO_MAKE) run
 
 # ECO STAGE
 # Its detailed routing keeps the base's wires and routes the changed nets (route-plain in flow/Makefile.inc). The
-# router reads the whole die, so the stage holds HEAVY_LOCK.
-ECO_INPUTS = eco/revised_floorplan.tcl eco/fill.tcl $(ECO_SDC) flow/floorplan_util.tcl flow/route_plain.tcl
+# router reads the whole die, so the stage holds HEAVY_LOCK. The routed revision is then extracted, and its setup and
+# hold misses, if any, are repaired by threshold swaps and new buffers with every base cell in place
+# (flow/timing_eco.tcl with TIMING_ECO_FROZEN=1), and the changed nets routed. One round: sign-off judges the result.
+ECO_INPUTS = eco/revised_floorplan.tcl eco/fill.tcl $(ECO_SDC) flow/floorplan_util.tcl flow/route_plain.tcl \
+	flow/timing_eco_extract.tcl flow/timing_eco.tcl
+ECO_REPORTS = $(abspath $(ECO_BUILD))/reports/asap7/kalij_dir/eco
 $(ECO_STAMPS)/route.done: $(ECO_BASE_FINISHED) $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(ECO_INPUTS)
 	@mkdir -p $(ECO_STAMPS) $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
@@ -33,7 +37,15 @@ $(ECO_STAMPS)/route.done: $(ECO_BASE_FINISHED) $(ECO_BASE_ODB) $(ECO_BASE_SPEF) 
 		ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_BASE_SPEF=$(abspath $(ECO_BASE_SPEF))
 	grep -q '^revised_floorplan: written' $(ECO_LOGS)/5_9_revised_floorplan.log
 	if [ -f $(ECO_RESULTS)/5_2_unrouted.odb ]; then \
-		$(call route-plain,$(ECO_RUN) NUM_CORES=$(ROUTE_THREADS),$(ECO_LOGS),$(ECO_RESULTS),$(abspath $(ECO_BUILD))/reports/asap7/kalij_dir/eco,5_2_unrouted.odb,5_2_route.sdc,5_9_route); \
+		$(call route-plain,$(ECO_RUN) NUM_CORES=$(ROUTE_THREADS),$(ECO_LOGS),$(ECO_RESULTS),$(ECO_REPORTS),5_2_unrouted.odb,5_2_route.sdc,5_9_route); \
+	fi
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/timing_eco_extract.tcl RUN_LOG_NAME_STEM=5_9_extract REPAIR_ODB=5_2_route.odb \
+		REPAIR_SDC=5_2_route.sdc
+	$(HEAVY_LOCK) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_9_repair REPAIR_ODB=5_2_route.odb \
+		REPAIR_SDC=5_2_route.sdc TIMING_ECO_FROZEN=1
+	grep -q '^timing_eco: written' $(ECO_LOGS)/5_9_repair.log
+	if [ -f $(ECO_RESULTS)/5_4_repaired.odb ]; then \
+		$(call route-plain,$(ECO_RUN) NUM_CORES=$(ROUTE_THREADS),$(ECO_LOGS),$(ECO_RESULTS),$(ECO_REPORTS),5_4_repaired.odb,5_2_route.sdc,5_9_route_repair); \
 	fi
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/fill.tcl RUN_LOG_NAME_STEM=5_9_fill
 	grep -q '^eco fill: written' $(ECO_LOGS)/5_9_fill.log
@@ -57,9 +69,11 @@ ECO_FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 # The tree is frozen, so the core skew must stay within the skew check's limit at both corners.
 ECO_SKEW = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl CLOCK_SKEW_ODB=$(abspath $(ECO_FINAL_ODB)) \
 	CLOCK_SKEW_SPEF=$(abspath $(ECO_FINAL_SPEF))
+ECO_SKEW_LIMIT ?= 80
 eco-skew: $(ECO_FINISHED)
-	-$(ECO_SKEW) CLOCK_SKEW_CORNER=slow RUN_LOG_NAME_STEM=6_9_clock_skew_slow
-	-$(ECO_SKEW) CLOCK_SKEW_CORNER=fast RUN_LOG_NAME_STEM=6_9_clock_skew_fast
+	-$(ECO_SKEW) CLOCK_SKEW_CORNER=slow CLOCK_SKEW_LIMIT=$(ECO_SKEW_LIMIT) RUN_LOG_NAME_STEM=6_9_clock_skew_slow
+	-$(ECO_SKEW) CLOCK_SKEW_CORNER=fast CLOCK_SKEW_LIMIT=$(ECO_SKEW_LIMIT) RUN_LOG_NAME_STEM=6_9_clock_skew_fast
+	grep '^clock_skew: \(PASS\|FAIL\) skew' $(ECO_LOGS)/6_9_clock_skew_slow.log $(ECO_LOGS)/6_9_clock_skew_fast.log
 	grep -q '^clock_skew: PASS' $(ECO_LOGS)/6_9_clock_skew_slow.log
 	grep -q '^clock_skew: PASS' $(ECO_LOGS)/6_9_clock_skew_fast.log
 
@@ -74,11 +88,14 @@ eco-changes: $(ECO_FINISHED)
 		| tee $(ECO_OUT)/changes.log
 	grep -q '^compare_instances: PASS' $(ECO_OUT)/changes.log
 
-# A revision with every twentieth logic cell moved by one site must break the bound.
-eco-changes-cases: eco-changes
+# A revision with every twentieth logic cell moved by one site must break the bound. The step lists the base on its
+# own, so that it can run beside eco-changes.
+eco-changes-cases: $(ECO_FINISHED)
+	@mkdir -p $(ECO_OUT)
+	ECO_ODB=$(ECO_BASE_ODB) ECO_INSTANCES=$(ECO_OUT)/instances_base_cases.tsv $(ECO_INSTANCES)
 	ECO_ODB=$(ECO_FINAL_ODB) ECO_INSTANCES=$(ECO_OUT)/instances_bad.tsv ECO_EDIT=tests/cases/eco/move_many.tcl \
 		$(ECO_INSTANCES)
-	-tclsh eco/compare_instances.tcl $(ECO_OUT)/instances_base.tsv $(ECO_OUT)/instances_bad.tsv \
+	-tclsh eco/compare_instances.tcl $(ECO_OUT)/instances_base_cases.tsv $(ECO_OUT)/instances_bad.tsv \
 		$(ECO_OUT)/changes_bad.tsv > $(ECO_OUT)/changes_bad.log 2>&1
 	grep -q '^compare_instances: FAIL .* added or moved is .* over 3%' $(ECO_OUT)/changes_bad.log
 	! grep -q '^compare_instances: PASS' $(ECO_OUT)/changes_bad.log

@@ -82,6 +82,8 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # Hold on the extracted database is repaired to 3 ps, not to HOLD_SLACK_MARGIN, because only the changed nets are
 # estimated there.
 export ROUTED_HOLD_MARGIN = 3
+# The revised floorplan's routing took up to 3.4 ps from a base path, so the base keeps 4 ps of setup.
+export ROUTED_SETUP_MARGIN = 4
 # The router that routes the repair's nets reads every other wire back from the database, and each of its
 # iterations takes 5 to 15 minutes. In the sixth pass 1,683 M1 and M2 spacing violations, most at clock nets, stood
 # for three iterations and went in the fourth, and the router was clean after six. It stops after ten, and sign-off
