@@ -68,8 +68,10 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Slew first, then setup, then hold with scan_en free for the chain inputs, then the functional hold margin, as
 # after global routing. Pin swaps and clones would change connections that the router then has to find again, so
-# they are left out here. A threshold swap keeps the cell's outline and pins and needs no new wire, so setup is
-# repaired by swaps alone first, and sizing and buffers take only what is left.
+# they are left out here. A threshold swap keeps the cell's outline and pins, so setup is repaired by swaps alone
+# first, and sizing and buffers take only what is left. The swap move of repair_timing takes the wires of every net
+# on the swapped cell (three swaps left twelve nets without wires in a trial on the seventh pass), so the nets
+# without wires are counted after each step and routed again with the rest.
 # In the ECO, sizing is left out, because a larger cell could move a cell of the base.
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "timing_eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
@@ -161,7 +163,7 @@ if {$added || $resized} {
 
   # NETS TO ROUTE AGAIN
   # The nets of every added, moved or resized cell lose their wires, and flow/route_plain.tcl routes them with every
-  # other wire kept. A threshold swap keeps its wires.
+  # other wire kept, and so do the nets that a threshold swap left without wires (unwired_nets).
   set changed 0
   set moved 0
   set touched [dict create]
