@@ -410,11 +410,13 @@ may chain several tests, each later one starting from a core reset:
        back-invalidation's acknowledgment swept over 24 cycles ahead of the real one; exactly one of the two is counted
        and the other logged
    * - ``test=stale_count_victim``
-     - a core reset of two ``clk`` periods, falling once the first snoop of a stream of RdExcl that each snoop one
-       sharer has left and while the stream is still taken, so that an acknowledgment count is on its way to the TSB
-       at each reset edge; then evictions into TSB entries 5, 9 and 14 before each has been the lowest free entry, with
-       the stray acknowledgment swept as in ``test=early_victim_ack``; a counter that leaves reset with the count of
-       the protocol stage would count it
+     - a core reset with the ring handshake at rest, falling once the first snoop of a stream of RdExcl that each
+       snoop one sharer has left and while the stream is still taken, so that an acknowledgment count is on its way to
+       the TSB when the logic enters reset; then evictions into TSB entries 5, 9 and 14 before each has been the lowest
+       free entry, with the stray acknowledgment swept as in ``test=early_victim_ack``. The sweep runs with the
+       minimum pulse of 38 ``clk`` periods and again with two periods, the shortest that resets the core domain
+       completely. A trial fails unless the stream was taken at every edge until ``req_ready`` fell, the ring stayed
+       at rest, and the entries below the target were still waiting when the eviction's snoop left
    * - ``test=inject_race``
      - an ECC_INJECT write swept over 64 cycles across a flip of the previous value, so that each lands either before
        the flip or after it and neither flip is lost or applied twice
@@ -458,6 +460,12 @@ left:
 - An inverted ``address_allocate`` in bank 1 flips the flag every cycle, so it is right again when the lookup samples it two
   edges after issue. Only lookups to one bank in consecutive cycles would show it, and the issue rules forbid those (the
   bank's ``lookup_spacing`` assertion checks it). It cannot be observed.
+
+One mutant is caught at a single point only. A TSB counter that leaves reset with the protocol stage's count (drawn on
+entry 9) is caught by ``test=stale_count_victim`` with the two-period pulse, entry 9 and the copy of the acknowledgment
+taken 7 cycles after the miss, and at no other point of that sweep. With the 38-period pulse it behaves as the design,
+because the protocol stage's count is zero after about four cycles of reset, and the stale count matters only when the
+copy arrives in the one cycle between the eviction taking the entry and its count being loaded.
 
 Known gaps of the bench: random traffic never sends a miss that needs a victim into a set with a busy way (only directed
 cases do), data values are checked as ordering (a read's memory command leaves after the acknowledgment of the dirty copy),

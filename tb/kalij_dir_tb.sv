@@ -2911,15 +2911,15 @@ module kalij_dir_tb;
     drain_and_check_registers();
   endtask
 
-  // EARLY ACKNOWLEDGMENT AFTER A SHORT CORE RESET
-  // A stream of RdExcl, each snooping one sharer whose acknowledgment is held, is offered one a cycle. Its first
-  // snoop at the port shows that the stream has reached the protocol stage, and every later RdExcl is still
-  // passing it. A core reset of two clk periods falls at that moment and the stream stays offered until the readies
-  // fall, so an acknowledgment count is on its way to the TSB at each reset edge, whatever the pipeline's length.
-  // After the reset the entries below the target are taken one at a time by RdExcl waiting for held acks, and
-  // the back-to-back pair of early_victim_ack then puts its eviction into the target entry, which has not been the
-  // lowest free entry since the reset. The copy of the back-invalidation's acknowledgment is swept as there.
-  task automatic stale_count_victim_trial(int target, int delay, int round);
+  // EARLY ACKNOWLEDGMENT AFTER A CORE RESET WITH COUNTS IN FLIGHT
+  // A stream of RdExcl, each snooping one sharer whose acknowledgment is held, is offered one a cycle. The core
+  // reset falls once the stream's first snoop has left, and the stream stays offered until req_ready falls, so an
+  // acknowledgment count is on its way to the TSB when the logic enters reset. The pin stays low for the given
+  // number of periods with the ring handshake at rest. After the reset the entries below the target are taken one
+  // at a time by RdExcl waiting for held acks, and the back-to-back pair of early_victim_ack then puts its eviction
+  // into the target entry, which has not been the lowest free entry since the reset. The copy of the
+  // back-invalidation's acknowledgment is swept as there.
+  task automatic stale_count_victim_trial(int target, int delay, int round, int periods);
     int stream = 24;
     int below = target - 3;
     int set = 8'h3C;
@@ -2929,12 +2929,22 @@ module kalij_dir_tb;
     bit [29:0] victim;
     int bank;
     int snoops_before;
+    int waited = 0;
     longint first_stream;
     int taken;
-    int unsnooped;
+    int taken_in_reset = 0;
+    int edges = 0;
     bit one_a_cycle = 1'b1;
+    bit ring_quiet;
+    realtime fall_time;
+    realtime low_time;
     dir_transaction waiting;
     dir_transaction miss;
+
+    // QUIET RING
+    // The node lowers its request some ring cycles after the response has left, so the trial waits past that.
+    ring_idle();
+    repeat (8) @(posedge ring_clk);
 
     // RDEXCL STREAM
     for (int i = 0; i < stream; i++) send(RD_SHARED, 5, stream_base + 30'(i));
@@ -2943,27 +2953,43 @@ module kalij_dir_tb;
     snoops_before = count_snoop_kind[SNP_INV];
     first_stream = accepted;
     for (int i = 0; i < stream; i++) send(RD_EXCL, 6, stream_base + 30'(i));
-    while (count_snoop_kind[SNP_INV] == snoops_before && req_queue.size() > 0) @(posedge clk);
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (count_snoop_kind[SNP_INV] == snoops_before && req_queue.size() > 0 && waited < 400);
+
+    // STATE AT THE FALL
     taken = int'(accepted - first_stream);
-    unsnooped = taken - (count_snoop_kind[SNP_INV] - snoops_before);
     for (int i = 1; i < taken; i++)
       if (accept_cycles[first_stream + i] != accept_cycles[first_stream + i - 1] + 1) one_a_cycle = 1'b0;
-    expect_true(count_snoop_kind[SNP_INV] > snoops_before && req_queue.size() > 0 && one_a_cycle,
-                "the first snoop of the RdExcl stream leaves while the stream is still taken one a cycle");
+    expect_true(count_snoop_kind[SNP_INV] > snoops_before, "the first snoop of the RdExcl stream leaves before rst_n falls");
+    expect_true(taken > 0 && one_a_cycle && accept_cycles[first_stream + taken - 1] == cycle && req_valid === 1'b1 &&
+                req_queue.size() > 0, "the RdExcl stream is taken one a cycle and still offered when rst_n falls");
+    ring_quiet = !ring_random && ring_queue.size() == 0 && ring_expect.size() == 0 && ring_in_valid !== 1'b1;
 
-    // SHORT CORE RESET
-    // The pin is low across two clk edges. The stream is dropped once the readies have fallen, and a request
-    // still offered then is served after the reset.
-    @(negedge clk);
+    // CORE RESET
+    // The stream is dropped once req_ready has fallen. A request still offered then is served after the reset.
+    fall_time = $realtime;
     core_reset_fall();
     fork
       begin
-        while (req_ready === 1'b1) @(posedge clk);
+        do begin
+          @(negedge clk);
+          edges++;
+          taken_in_reset += req_fired_last_edge;
+        end while (req_ready === 1'b1 && edges < 8);
         req_queue.delete();
       end
-    join_none
-    cycles(1);
-    core_reset_rise(1'b0, 0.5);
+      begin
+        #(fall_time + periods * period_ns - $realtime);
+        low_time = $realtime - fall_time;
+        ring_quiet &= ring_queue.size() == 0 && ring_expect.size() == 0 && ring_in_valid !== 1'b1;
+        core_reset_release(1'b0, 1'b1);
+      end
+    join
+    expect_true(taken_in_reset == edges && edges >= 3 && edges <= 4,
+                "the RdExcl stream is taken at every edge until req_ready falls");
+    expect_true(ring_quiet, "no register access in the ring handshake while rst_n is low");
     wait_idle();
 
     // ENTRIES BELOW THE TARGET
@@ -2981,25 +3007,46 @@ module kalij_dir_tb;
 
     // EVICTION INTO THE TARGET
     evict_with_stray_ack(line_elsewhere(6900, set, bank), lines[4], victim, target, delay, miss);
+    wait_snoops(miss);
+    expect_equal(miss.entry, target, "TSB entry of the eviction");
+    for (int j = 0; j < below; j++)
+      expect_true(entry_active[j], "entries below the target still wait when the eviction's snoop leaves");
     wait_finished(miss);
     release_socket(5);
     wait_idle();
 
-    expect_equal(miss.entry, target, "TSB entry of the eviction");
-    $display("stale_count_victim entry %0d delay %0d: reset %0d cycles after the stream began, %0d taken, %0d %s %0d",
-             target, delay, reset_fall_cycle - accept_cycles[first_stream], taken, unsnooped,
-             "without a snoop yet; copy taken after the miss", delay < 0 ? -1 : first_ack_accept_cycle - miss.accept_cycle);
+    $display("stale_count_victim entry %0d delay %0d: rst_n low %0.1f periods from %0d cycles after the stream began, %s",
+             target, delay, low_time / period_ns, reset_fall_cycle - accept_cycles[first_stream],
+             $sformatf("%0d taken before the fall and %0d after it; copy taken %0d cycles after the miss", taken,
+                       taken_in_reset, delay < 0 ? -1 : first_ack_accept_cycle - miss.accept_cycle));
     check_stray_ack_outcome(delay);
   endtask
 
+  // The sweep runs with the minimum pulse and again with a pulse of two periods, the shortest that resets the core
+  // domain completely. Only the short pulse leaves a count in the protocol stage when the logic leaves reset.
+  // +stale_periods, +stale_target and +stale_delay run one point, with the lines that it uses in the full run.
   task automatic test_stale_count_victim();
     int targets[3] = '{5, 9, 14};
-    int round = 0;
+    int pulses[2] = '{core_reset_periods, 2};
+    int only_periods = -1;
+    int only_target = -1;
+    int only_delay = -2;
+    int trials = 0;
+    void'($value$plusargs("stale_periods=%d", only_periods));
+    void'($value$plusargs("stale_target=%d", only_target));
+    void'($value$plusargs("stale_delay=%d", only_delay));
     use_sockets(0, 7);
     ack_latency_min = 40;
     ack_latency_max = 40;
-    foreach (targets[i])
-      for (int delay = -1; delay < 24; delay++) stale_count_victim_trial(targets[i], delay, round++);
+    foreach (pulses[p])
+      foreach (targets[i])
+        for (int delay = -1; delay < 24; delay++)
+          if ((only_periods < 0 || only_periods == pulses[p]) && (only_target < 0 || only_target == targets[i]) &&
+              (only_delay < -1 || only_delay == delay)) begin
+            stale_count_victim_trial(targets[i], delay, 75 * p + 25 * i + delay + 1, pulses[p]);
+            trials++;
+          end
+    expect_true(trials > 0, "a point of the stale_count_victim sweep was chosen");
     drain_and_check_registers();
   endtask
 
