@@ -142,3 +142,59 @@ Scan
 
 There are 21 scan chains. Chains 0 to 19 are clocked by ``clk`` and chain 20 by ``ring_clk``. ``scan_en`` is 1 for shift. In
 functional mode it must be held at 0.
+
+Changes since release 1.0
+-------------------------
+
+The next release (1.1) comes from the eighth pass. It keeps the ports, pin positions, outline, constraints and RTL of
+release 1.0. What changes for the chip team:
+
+- The core clock tree has six more buffers, placed after routing ahead of the branches that arrived earliest, so
+  that core skew is within the specification (64.0 ps at SS on the base, from 93.4 ps). The registers behind those
+  branches see the clock later, and the earliest sink moves from 387 ps to 417 ps at SS. The latest sink, an SRAM
+  clock pin, stays at about 480 ps.
+- Clock arrival at the port registers moves with it. Mean arrival from ``clk`` at the block's pin, in ps, measured
+  with ``make port-latency`` on the eighth pass's final database and, for release 1.0's tree, on the router's
+  database of the same placement before the trim:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Interface
+       - Release 1.0 tree, SS
+       - Release 1.1, SS
+       - Release 1.0 tree, FF
+       - Release 1.1, FF
+     * - request
+       - 415.9
+       - 444.1
+       - 259.0
+       - 275.2
+     * - response
+       - 395.8
+       - 424.1
+       - 246.8
+       - 263.3
+     * - memory command
+       - 469.5
+       - 475.1
+       - 282.7
+       - 285.5
+     * - snoops
+       - 423.7
+       - 432.2
+       - 258.1
+       - 262.3
+     * - acknowledgments
+       - 420.3
+       - 448.6
+       - 250.9
+       - 267.3
+
+- The Liberty models at SS and FF carry these arrivals in their clock-to-output and setup and hold arcs, so the top
+  level must read the new models with the new netlist. They are still written one corner a session from the block's
+  SDC. Port budgets are unchanged, and sign-off measures port register skew of 37.3 ps at SS against 55.55 ps.
+- The netlist has fewer repair cells (87 added after routing and 7 threshold swaps, against 148 and 36) and no
+  source attributes. The outline and the pin positions are those of release 1.0.
+- In the revised floorplan, the ECO stage now extracts its routed result and repairs any negative setup or hold with
+  threshold swaps and new buffers, every base cell locked, and its change list names what it adds.

@@ -15,77 +15,78 @@ snoop budgets become 556 ps.
 
 ## Status
 
-Release 1.0 is made from commit 2d5b206. Its databases come from the flow of commit 739acbc, and the commits
-between the two change no stage's inputs. Neither revision is signed off. The sign-off command gives SIGNOFF PASS for
-both, in its release mode too (`runs/release_1_0.rst`), but core clock skew misses the specification's 80 ps at SS
-in both by our own check, after three attempts (`signoff/pending`). A fourth attempt, in the repair stage since
-commit d6bb4cf, met the base's 70 ps budget in a trial and has not yet run through a full pass.
+The base revision is signed off. The eighth pass (`runs/eighth_pass.rst`), one `make signoff SIGNOFF_ARGS=--record`
+from an empty build folder at commit e4dca5e, gave SIGNOFF PASS for `kalij_dir`, and every one of our own checks
+passed on its final database, core skew included: 64.0 ps at SS and 48.4 ps at FF against the base's 70 ps budget.
+The routed clock balance of the repair stage closed it, after three attempts before routing had missed.
+
+The revised floorplan is not signed off. Release 1.0 (commit 2d5b206, `runs/release_1_0.rst`) delivers both
+revisions from the seventh pass, in which core skew misses 80 ps at SS on both. The eighth pass's revision was still
+in its ECO stage when the pass was stopped, so it has no verdict, and release 1.1 is not made yet.
 
 The RTL is frozen at commit 25b91a2, with two later changes for failing runs (ee48b7c, ECC_INJECT, and f83cc04, the
 bank's assertions wait for a first reset; both recorded in the specification). The outline is a box of 399.168 x
 190.080 um with an L core of 54,379 um2, at 52% utilization set at the floorplan.
 
-The figures below come from the seventh pass (`runs/seventh_pass.rst`, `runs/revised_floorplan_seventh_pass.rst`). Its
-stages up to detailed routing are the sixth pass's, from an empty build folder, whose inputs hash the same. The repair
-stage, the finish, the ECO, the views and our own checks ran with the flow of commit 739acbc, and the sign-off runs
-with the configuration of commit d45418b. The bench figures come from the sign-off runs.
+The base column comes from the eighth pass, the flow of commit e4dca5e and its sign-off run with `--record`. The
+revision column is release 1.0's, from the seventh pass. The bench figures come from the sign-off runs.
 
-| Target | Limit | Base | Revision | Where |
+| Target | Limit | Base (eighth pass) | Revision (release 1.0) | Where |
 |---|---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
-| Signed off (command and our own checks) | both revisions | no: core skew | no: core skew | |
+| Signed off (command and our own checks) | both revisions | yes | no: core skew | |
 | Throughput on interleaved traffic | at least 1000 requests per kilocycle | 1000 | 1000 | bench run `test=workload` |
 | Rate under evictions with sharers | bound 30 / (13 + R) | 390 per kilocycle at R = 60 cycles (bound 411) | 390 | bench run `test=evict` |
 | Coverage | 90% of lines and of branches | 100% and 99.7% (717 of 717 lines, 288 of 289 branches) | the same | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 100% of all, 95% of control (one survivor, shown unobservable in the specification; one more proved equivalent) | the same | sign-off `mutants` |
-| Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,237 logic cells at 7 banks (54,179 after synthesis); 59,948 standard cells routed | 59,948 | sign-off `size`, `final-slvt` |
+| Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,237 logic cells at 7 banks (54,179 after synthesis); 59,887 standard cells routed | 59,948 | sign-off `size`, `final-slvt` |
 | Utilization over the L core | 52% at the floorplan | 53.4% routed | unchanged (no cell moved) | `final-floorplan` |
-| SLVT share | at most 25% of cells | 12.6% of the routed cells, no SLVT flip-flop | unchanged | `final-slvt` |
-| Core clock skew | within 80 ps; the base within 70 ps, to leave the ECO 10 ps | 93.4 ps at SS, 63.3 ps at FF; open (a trial of the fourth attempt read 64.0 and 48.5 ps) | 93.8 ps at SS, 63.4 ps at FF; open | `final-skew`, `eco-skew` |
+| SLVT share | at most 25% of cells | 12.6% of the routed cells, no SLVT flip-flop | 12.6% | `final-slvt` |
+| Core clock skew | within 80 ps; the base within 70 ps, to leave the ECO 10 ps | 64.0 ps at SS, 48.4 ps at FF (92.4 and 62.8 ps before the routed balance) | 93.8 ps at SS, 63.4 ps at FF; open | `final-skew`, `eco-skew` |
 | Clock tree frozen by the ECO | no clock cell added, removed, resized or moved | | none; every sink keeps its driver, arrivals within 1.2 ps | `eco-clock-tree` |
 | Cells added or moved by the ECO | at most 3% of the base's | | 0 of 59,948 | `eco-changes` |
-| Request and snoop budgets | base 444 ps and 467 ps; revision 556 ps | met; timed at the revision's 556 ps, request +98.6 ps and snoop +225.9 ps at SS | request +99.1 ps, snoop +225.8 ps at SS | sign-off `slack`, `eco-clock-tree`, `eco-budgets` (the command cannot bind 556 ps: pending `tool:` row) |
-| Port register skew | sign-off's limit, 55.55 ps | within the limit | within the limit | sign-off `clocks` |
-| Setup and hold, `clk` at 900 MHz | no negative slack at SS and FF | setup +0.31 ps at SS, hold +3.23 ps at FF, extracted, both modes | setup +0.04 ps, hold +3.15 ps | sign-off `slack` |
-| Slew | 0.32 ns | no pin over | no pin over | sign-off `electrical` |
+| Request and snoop budgets | base 444 ps and 467 ps; revision 556 ps | met in sign-off's `slack` | request +99.1 ps, snoop +225.8 ps at SS, timed at 556 ps | sign-off `slack`, `eco-clock-tree`, `eco-budgets` (the command cannot bind 556 ps: pending `tool:` row) |
+| Port register skew | sign-off's limit, 55.55 ps | 37.3 ps at SS | within the limit | sign-off `clocks` |
+| Setup and hold, `clk` at 900 MHz | no negative slack at SS and FF | setup +4.81 ps at SS, hold +3.04 ps at FF, extracted, both modes | setup +0.04 ps, hold +3.15 ps | sign-off `slack` |
+| Slew | 0.32 ns | no pin over (worst 0.290 ns) | no pin over | sign-off `electrical` |
 | Routing | no overflow, no violation, signals on M2 to M7 | no violation in sign-off's routing check | no violation | sign-off `routing` |
 | DRC, LVS | no error beyond a stock block's | no marker beyond a stock block's in the 160 of 800 windows that the deck read; LVS passed (metal traced to the cells' pins, no device extraction in ASAP7) | the same | sign-off `drc`, `lvs` |
-| Static IR drop | 3% per rail, 2% of it the block's own | 1.15% on the worse rail | 1.15% | sign-off `ir` |
-| Power on the workload | | 69.74 mW at TT (estimate: SRAM views are typical only) | 69.74 mW | sign-off `power` |
+| Static IR drop | 3% per rail, 2% of it the block's own | 1.15% on the worse rail (VDD) | 1.15% | sign-off `ir` |
+| Power on the workload | | 69.75 mW at TT (estimate: SRAM views are typical only) | 69.74 mW | sign-off `power` |
 | No unknown control output after reset | four-state simulation | passes on the RTL and the final netlist | the netlist is the base's | `xcheck`, `final-xcheck` |
 | Scan chains shift | every chain | 21 chains shift with no wrong bit | the netlist is the base's | `make finish` |
 | Equivalence | the ECO netlist against the base | | outputs, registers, clocks, resets and macro inputs proved equal to the synthesized netlist (scan_en at 0); no logic, placement or clock tree change against the base's database; 356 nets rerouted | sign-off `equiv`, `frozen` |
 
-Setup on both revisions passes by less than a picosecond. The repair stage repairs setup to 0 ps on the extracted
-database, and the revision's routing took 0.27 ps of the base's 0.31 ps from the same path
-(`gen_bank[6].u_bank.result[135]`).
+The repair stage now holds setup to 4 ps on the extracted database, the most that the revised floorplan's routing
+took from a base path in the seventh pass (specification, Repair margins). Release 1.0's revision passes setup by
+0.04 ps, because its base had been repaired to 0 ps.
 
 The open items, each with its figure and reason, are listed in `signoff/pending`. Besides them:
 
 - The minimum core reset pulse is 38 `clk` periods, set by the ring node's synchronizer round trip. A shorter pulse
   with a register write held in the ring handshake lets the write land after the reset (DR-17). It is specified and
   tested, not removed, because the RTL is frozen.
-- `test=stale_count_victim` resets the core for two periods, under that minimum, in a case where no ring access is in
-  flight. It still catches the TSB counter mutant at only one point of its sweep.
-- The synthesized netlist names the checkout's path in its source attributes, so the same RTL synthesized in another
-  checkout gives a netlist that differs in text, and the flow's stages after synthesis run again.
+- `test=stale_count_victim` sweeps its eviction with the 38-period minimum pulse and again with a two-period pulse,
+  the shortest that resets the core domain completely. The TSB counter mutant that leaves reset with the protocol
+  stage's count is caught at one point of the short sweep only. With the minimum pulse it behaves as the design,
+  because that count is zero after about four cycles of reset (specification, bench runs).
 - Extraction puts every core clock sink 28 to 72 ps earlier than the flow's estimate at SS, all of it in the tree
-  above the leaf drivers, most on the register tree's branch buffers and least on the SRAM clock gates'
-  branches (`runs/clock_arrivals.rst`, `make clock-arrivals`). So the SRAM clock pins come out late against the
-  registers that feed them, and the tree's balance, made on an estimate, is lost after routing.
-- The fourth skew attempt balances the tree on the router database's extraction, with a buffer ahead of each
-  early branch (`flow/clock_skew_routed.tcl`). In a trial on the seventh pass, six buffers, routed and extracted,
-  gave 64.0 ps at SS and 48.5 ps at FF, with hold at -9.1 ps before any repair (`runs/clock_skew_fourth_attempt.rst`).
-  The step is now the repair stage's first, but no full pass has run it, and release 1.0 does not have it.
-- Each plain routing of the repair reads the whole die again and takes about 30 minutes of router time, however few
-  nets changed. A new router session also finds 800 to 2,100 spacing violations in its first iterations at places
-  that the repair did not touch, which it removes within seven iterations. Their cause is not traced.
-- In the seventh pass's second round the router found 58 nets without wires where the repair had removed the wires
-  of 24. They were routed with the rest, but which step of the repair takes their wires is not traced.
+  above the leaf drivers (`runs/clock_arrivals.rst`, `make clock-arrivals`). The tree is still balanced on the
+  estimate, and the repair stage restores the balance after routing with six buffers ahead of the early branches.
+  These delay the port registers behind them, so the clock arrival at the request, response and acknowledgment
+  registers is about 28 ps later at SS than in release 1.0 (`doc/integration.rst`, `make port-latency`).
+- Each plain routing of the repair reads the whole die again and takes 32 to 40 minutes of router time, however few
+  nets changed. A new router session also finds 660 to 2,100 spacing violations in its first iterations at places
+  that the repair did not touch, which it removes within seven iterations. Their cause is not traced. With four
+  such routings in the base and one or two in the revision, a full `make signoff` from an empty build folder takes
+  about six hours on the build machine, and the release runs come on top.
+- The repair stage counts the nets without wires after each of its steps and routes all of them. Threshold swaps
+  left 12 nets without wires in a trial on the seventh pass and none in the eighth pass's first round, so the
+  comment in `flow/timing_eco.tcl` that every swap takes its cell's wires overstates it. It is left as it is until
+  the next change to that script, because any change to it runs the repair stage again.
 - Hold repair can read a miss as met without changing anything (in the revision's stage on `mem_cmd_ready`, and on
   the sixth pass's second round). The repair stage reads the extraction again before each hold step and buffers a pin
-  that still misses; in the seventh pass it buffered three `wd_in[60]` pins so.
-- The chain-splitting procedure is written twice, in `flow/scan_stitch.tcl` and `flow/scan_reorder.tcl`.
+  that still misses.
 
 ## Layout of the repository
 
@@ -116,10 +117,11 @@ needs the Debian package `rumur`.
 | `make model` | both Murphi models and their broken cases (outside CI, about 10 minutes) |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changed |
 | `make cts`, `make route`, `make finish` | the stages after placement, with the skew check and its bad case, and the scan shift simulation and its bad case |
-| `make repair` | the repair stage on the routed database: a buffer ahead of each early clock branch, chosen on the router database's extraction and routed as below; then extraction in a session of its own, then slew, setup and hold repair on the extracted parasitics (setup by threshold swaps first, which keep their wires, and a buffer ahead of each pin whose hold the repair leaves), and, when a cell was added, moved or resized, a plain detailed routing of the changed nets with every other wire kept, in a session of its own; then the same again on the routed result, three rounds at most |
+| `make repair` | the repair stage on the routed database: a buffer ahead of each early clock branch, chosen on the router database's extraction and routed as below; then extraction in a session of its own, then slew, setup and hold repair on the extracted parasitics (setup to 4 ps by threshold swaps first, then sizing and buffers; hold to 3 ps, with a buffer ahead of each pin whose hold the repair leaves), and, when a cell was added or resized or a net lost its wires, a plain detailed routing of those nets with every other wire kept, in a session of its own; then the same again on the routed result, three rounds at most. Each extraction's core skew is logged at SS and FF |
 | `make clock-arrivals` | on the final database, every clock sink's and tree cell's arrival on the estimate and on the extraction at SS and FF, and where they part (`scripts/compare_arrivals.py`, with a bad case) |
+| `make port-latency` | on the final database, or another with `PORT_LATENCY_ODB` and `PORT_LATENCY_SPEF`, the clock arrival at each interface's port registers at SS and FF |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS and FF (one session each), netlist, SPEF, SDC |
 | `make eco`, `make eco-checks`, `make eco-views` | the revised floorplan's ECO on the base's final database (`FLOW_VARIANT=eco`), then its checks (skew, change list and 3% bound with a bad case, clock-tree comparison, budgets with a bad case) and its views |
-| `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew against the base's 70 ps budget, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); then the ECO, its checks, views and sign-off (`signoff/kalij_dir_eco.toml`). `build/signoff_steps.txt` lists each step's outcome. Detailed routing and each sign-off run hold one lock (`build/heavy.lock`), because each takes about 30 GB. Flow stages run at 8 threads and detailed routing at 14. In the sixth pass, synthesis through detailed routing took 1 h 55 min, of which detailed routing took 59 min. In the seventh, the repair stage took 83 min (three rounds), the finish 10 min, each sign-off run about 25 min and the ECO 35 min |
+| `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew against the base's 70 ps budget, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); then the ECO, its checks, views and sign-off (`signoff/kalij_dir_eco.toml`). `build/signoff_steps.txt` lists each step's outcome. Detailed routing and each sign-off run hold one lock (`build/heavy.lock`), because each takes about 30 GB. Flow stages run at 8 threads and detailed routing at 14. In the eighth pass, synthesis through detailed routing took 1 h 16 min, of which detailed routing took 46 min, the repair stage 2 h 55 min (the skew trim and three rounds), the finish 6 min and the base's sign-off run 23 min |
 
-The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (9 minutes, 526 s, on a clean clone of commit d6bb4cf with an empty HOME, run alone).
+The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (9 minutes, 535 s, on a clean clone of commit e4dca5e with an empty HOME, run beside the flow's synthesis).
