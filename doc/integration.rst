@@ -150,7 +150,8 @@ The next release (1.1) comes from the eighth pass. It keeps the ports, pin posit
 release 1.0. What changes for the chip team:
 
 - The core clock tree has six more buffers, placed after routing ahead of the branches that arrived earliest, so
-  that core skew is within the specification (64.0 ps at SS on the base, from 93.4 ps). The registers behind those
+  that core skew is within the specification (64.0 ps at SS on the base and 64.6 ps on the revised floorplan,
+  from 93.4 and 93.8 ps). The registers behind those
   branches see the clock later, and the earliest sink moves from 387 ps to 417 ps at SS. The latest sink, an SRAM
   clock pin, stays at about 480 ps.
 - Clock arrival at the port registers moves with it. Mean arrival from ``clk`` at the block's pin, in ps, measured

@@ -1,7 +1,8 @@
 Eighth pass
 ===========
 
-The eighth pass is the first full pass with the routed clock balance of ``runs/clock_skew_fourth_attempt.rst``. It
+The eighth pass is the first full pass with the routed clock balance of ``runs/clock_skew_fourth_attempt.rst``, and
+it signs off both revisions. It
 ran as one ``make signoff SIGNOFF_ARGS=--record`` at commit e4dca5e, started at 13:25 on a new build machine with an
 empty build folder, so every stage ran. Compared with the seventh pass, the repair stage first delays the tree's
 early branches on the router database's extraction, holds setup to the 4 ps margin of the specification (Repair
@@ -69,10 +70,14 @@ figure where its log gives one.
      - 23 min
      -
      - SIGNOFF PASS; every own check passes
-   * - ECO stage
-     - from 17:42, first stage held until 18:05 by the base's sign-off run
+   * - ECO stage (waited 23 min for the lock)
+     - 38 min
+     - 32.6 GB (router)
+     - 66 pins moved, no cell changed; router clean after 4 iterations; its own repair found nothing negative
+   * - revision's checks and views, side by side, then its sign-off
+     - 22 min (sign-off from 18:43 to 19:05)
      -
-     - see Revision below
+     - SIGNOFF PASS; every own check passes
 
 Detailed routing took 46 minutes here against 59 in the sixth pass. Each plain routing of the repair stage took 32
 to 40 minutes of router time whatever the number of nets (12, 145, 9 or 2), because the router reads the whole die and
@@ -182,9 +187,65 @@ The hold misses on ``mem_cmd_ready`` are read on global-route estimates of the m
 fourth and seventh passes, where extraction of the routed revision then gave positive hold (+30.2 ps at SS in the
 seventh). The ECO stage now extracts its routed result and repairs what is still negative there.
 
-The pass was stopped for the end of the working session while the revision's plain routing of the 66 port nets was
-running, so the revision's extraction, repair, checks, views and sign-off did not run in this pass. The revision has
-no verdict and no skew figure with the trimmed tree.
+The plain router routed the 66 port nets with every other wire kept and was clean after 4 iterations (794, 688,
+687, 0), in 25 minutes at a peak of 32.6 GB. The stage then extracted the routed revision and ran its own repair
+with the base's cells locked and no margin. It found nothing negative, so it changed nothing:
+
+.. code-block:: text
+
+   timing_eco: before repair, setup margin 0 ps, hold margin 0 ps
+   worst slack max 4.7
+   worst slack min 2.8
+   timing_eco: 0 cells added, 0 resized, 0 threshold voltage swaps
+   timing_eco: no cell added or resized, so no net is routed again
+
+The revision's routing took 0.1 ps of setup from the base (+4.8 to +4.7 ps) and 0.2 ps of hold (+3.0 to +2.8 ps),
+well inside the 4 ps setup margin that the base keeps for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - core skew (``eco-skew``, limit 80 ps)
+     - 64.6 ps at SS (416.7 to 481.3 ps), 48.4 ps at FF
+   * - clock tree against the base (``eco-clock-tree``)
+     - 2,476 clock cells in both, none added, removed, resized or moved; largest arrival change 1.3 ps at SS and
+       1.0 ps at FF
+   * - cells added or moved (``eco-changes``)
+     - 0 of 59,887 standard cells, none resized or removed; its bad case fails
+   * - revised budgets (``eco-budgets``)
+     - 144 port delays at 556 ps; its bad case fails
+   * - request and snoop slack at 556 ps, SS, base and revision
+     - request +116.7 and +116.7 ps, snoop +204.1 and +204.1 ps (hold on the revision +36.3 and +85.3 ps)
+   * - views (``eco-views``)
+     - written
+
+Every own check of the revision ran as its own step. ``make signoff-steps-case`` then held the revision to a skew
+limit of 1 ps: ``eco-skew`` failed and the two budget steps beside it still ran and passed:
+
+.. code-block:: text
+
+   PASS eco-budgets
+   PASS eco-budgets-cases
+   FAIL eco-skew
+   clock_skew: FAIL skew 64.6 ps over 1 ps
+
+The case writes the skew logs of the revision's flow folder again, with the 1 ps limit, so those logs show FAIL
+after it; ``build/signoff_steps/eco-skew.log`` keeps the step's own PASS.
+
+The revision's sign-off run, with ``--record``, passed at the first run:
+
+.. code-block:: text
+
+   slack setup/func/SS   0.004721 ns, gen_bank[6].u_bank.data_row[68]$_DFF_P_/QN to gen_bank[6].u_bank.result[135]$_SDFF_PP0_/D
+   slack hold/func/FF    0.002759 ns, gen_bank[4].u_bank.address_valid$_SDFF_PP0_/QN to gen_bank[4].u_bank.u_ram_hi.u_macro/ce_in
+   frozen clock_tree     0 changes
+   clocks port_skew/func/SS/clk  0.038006 ns (at most 0.05555); 0 of 895 port registers over
+   SIGNOFF PASS kalij_dir_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+So the revision is signed off too. Every one of the 17 steps of ``make signoff`` passed, and the pass took 5 h 40
+min from 13:25 to 19:05. The release runs (``--release`` on both configurations) have not run yet.
 
 Sign-off of the base
 --------------------
@@ -298,8 +359,7 @@ Other items of this pass
 - The chain split is one procedure (``flow/scan_chains.tcl``) for the stitch and the reorder. It is the stitch's
   procedure unchanged, and it gave the same chains as the reorder's own copy on 200 random unit lists.
 - Every own check of the revision is a step of its own in ``make signoff`` with its own line in
-  ``build/signoff_steps.txt``. Its bad case, ``make signoff-steps-case`` (the revision held to a skew limit of 1 ps,
-  which must fail while the budget steps beside it pass), needs the finished revision and has not run yet.
+  ``build/signoff_steps.txt``, and its bad case ran (Revision, above).
 - Detailed routing and each sign-off run take ``build/heavy.lock``, and ``build/heavy_lock.log`` now journals each
   wait, hold and release. In this pass every hold follows the release before it, so no two heavy jobs ran at once,
   and the revision's first stage waited 23 minutes for the base's sign-off run (17:42:32 to 18:05:07). For the

@@ -200,10 +200,10 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - router 0 after 4 iterations
      - skew 64.0 ps at SS, 48.5 ps at FF
    * - eighth_pass (``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at e4dca5e; skew trim and three repair rounds)
-     - GDS, views, sign-off of the base (SIGNOFF PASS, every own check passes); the revision stopped in its ECO stage
+     - GDS, views, sign-off of both revisions (SIGNOFF PASS for both, every own check passes)
      - +4.8 extracted (-13.9 after the trim, before the repair)
      - 0.0
      - +3.0 extracted at FF (-9.1 after the trim)
      - 0
      - detailed routing 0 after 7 iterations, each repair routing 0; sign-off's routing check and deck clean
-     - 8,932 (sign-off's cell area); skew 64.0 ps at SS, 48.4 ps at FF; base signed off
+     - 8,932 (sign-off's cell area); skew 64.0 / 48.4 ps (base) and 64.6 / 48.4 ps (revision) at SS / FF; both signed off

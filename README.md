@@ -15,51 +15,52 @@ snoop budgets become 556 ps.
 
 ## Status
 
-The base revision is signed off. The eighth pass (`runs/eighth_pass.rst`), one `make signoff SIGNOFF_ARGS=--record`
-from an empty build folder at commit e4dca5e, gave SIGNOFF PASS for `kalij_dir`, and every one of our own checks
-passed on its final database, core skew included: 64.0 ps at SS and 48.4 ps at FF against the base's 70 ps budget.
-The routed clock balance of the repair stage closed it, after three attempts before routing had missed.
+Both revisions are signed off. The eighth pass (`runs/eighth_pass.rst`), one `make signoff SIGNOFF_ARGS=--record`
+from an empty build folder at commit e4dca5e, gave SIGNOFF PASS for `kalij_dir` and `kalij_dir_eco`, and every one
+of our own checks passed on both, core skew included: 64.0 ps at SS and 48.4 ps at FF on the base (budget 70 ps),
+64.6 ps and 48.4 ps on the revision with its tree frozen (limit 80 ps). The routed clock balance of the repair stage
+closed it, after three attempts before routing had missed.
 
-The revised floorplan is not signed off. Release 1.0 (commit 2d5b206, `runs/release_1_0.rst`) delivers both
-revisions from the seventh pass, in which core skew misses 80 ps at SS on both. The eighth pass's revision was still
-in its ECO stage when the pass was stopped, so it has no verdict, and release 1.1 is not made yet.
+Release 1.0 (commit 2d5b206, `runs/release_1_0.rst`) delivers both revisions from the seventh pass, in which core
+skew misses 80 ps at SS. Release 1.1 is to come from the eighth pass's databases; the release runs
+(`signoff run --release` on both configurations) have not run yet, so it is not made.
 
 The RTL is frozen at commit 25b91a2, with two later changes for failing runs (ee48b7c, ECC_INJECT, and f83cc04, the
 bank's assertions wait for a first reset; both recorded in the specification). The outline is a box of 399.168 x
 190.080 um with an L core of 54,379 um2, at 52% utilization set at the floorplan.
 
-The base column comes from the eighth pass, the flow of commit e4dca5e and its sign-off run with `--record`. The
-revision column is release 1.0's, from the seventh pass. The bench figures come from the sign-off runs.
+Both columns come from the eighth pass, the flow of commit e4dca5e and its sign-off runs with `--record`. The bench
+figures come from the sign-off runs.
 
-| Target | Limit | Base (eighth pass) | Revision (release 1.0) | Where |
+| Target | Limit | Base | Revised floorplan | Where |
 |---|---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
-| Signed off (command and our own checks) | both revisions | yes | no: core skew | |
+| Signed off (command and our own checks) | both revisions | yes | yes | |
 | Throughput on interleaved traffic | at least 1000 requests per kilocycle | 1000 | 1000 | bench run `test=workload` |
 | Rate under evictions with sharers | bound 30 / (13 + R) | 390 per kilocycle at R = 60 cycles (bound 411) | 390 | bench run `test=evict` |
 | Coverage | 90% of lines and of branches | 100% and 99.7% (717 of 717 lines, 288 of 289 branches) | the same | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 100% of all, 95% of control (one survivor, shown unobservable in the specification; one more proved equivalent) | the same | sign-off `mutants` |
-| Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,237 logic cells at 7 banks (54,179 after synthesis); 59,887 standard cells routed | 59,948 | sign-off `size`, `final-slvt` |
+| Cell count | about 50,000 (sizing rule sets `NUM_BANKS`) | 50,237 logic cells at 7 banks (54,179 after synthesis); 59,887 standard cells routed | 59,887 | sign-off `size`, `final-slvt` |
 | Utilization over the L core | 52% at the floorplan | 53.4% routed | unchanged (no cell moved) | `final-floorplan` |
-| SLVT share | at most 25% of cells | 12.6% of the routed cells, no SLVT flip-flop | 12.6% | `final-slvt` |
-| Core clock skew | within 80 ps; the base within 70 ps, to leave the ECO 10 ps | 64.0 ps at SS, 48.4 ps at FF (92.4 and 62.8 ps before the routed balance) | 93.8 ps at SS, 63.4 ps at FF; open | `final-skew`, `eco-skew` |
-| Clock tree frozen by the ECO | no clock cell added, removed, resized or moved | | none; every sink keeps its driver, arrivals within 1.2 ps | `eco-clock-tree` |
-| Cells added or moved by the ECO | at most 3% of the base's | | 0 of 59,948 | `eco-changes` |
-| Request and snoop budgets | base 444 ps and 467 ps; revision 556 ps | met in sign-off's `slack` | request +99.1 ps, snoop +225.8 ps at SS, timed at 556 ps | sign-off `slack`, `eco-clock-tree`, `eco-budgets` (the command cannot bind 556 ps: pending `tool:` row) |
-| Port register skew | sign-off's limit, 55.55 ps | 37.3 ps at SS | within the limit | sign-off `clocks` |
-| Setup and hold, `clk` at 900 MHz | no negative slack at SS and FF | setup +4.81 ps at SS, hold +3.04 ps at FF, extracted, both modes | setup +0.04 ps, hold +3.15 ps | sign-off `slack` |
+| SLVT share | at most 25% of cells | 12.6% of the routed cells, no SLVT flip-flop | unchanged | `final-slvt` |
+| Core clock skew | within 80 ps; the base within 70 ps, to leave the ECO 10 ps | 64.0 ps at SS, 48.4 ps at FF (92.4 and 62.8 ps before the routed balance) | 64.6 ps at SS, 48.4 ps at FF | `final-skew`, `eco-skew` |
+| Clock tree frozen by the ECO | no clock cell added, removed, resized or moved | | none of 2,476; arrivals within 1.3 ps | `eco-clock-tree` |
+| Cells added or moved by the ECO | at most 3% of the base's | | 0 of 59,887; the ECO's own repair on its extraction found nothing negative | `eco-changes` |
+| Request and snoop budgets | base 444 ps and 467 ps; revision 556 ps | met in sign-off's `slack` | request +116.7 ps, snoop +204.1 ps at SS, timed at 556 ps | sign-off `slack`, `eco-clock-tree`, `eco-budgets` (the command cannot bind 556 ps: pending `tool:` row) |
+| Port register skew | sign-off's limit, 55.55 ps | 37.3 ps at SS | 38.0 ps at SS | sign-off `clocks` |
+| Setup and hold, `clk` at 900 MHz | no negative slack at SS and FF | setup +4.81 ps at SS, hold +3.04 ps at FF, extracted, both modes | setup +4.72 ps, hold +2.76 ps | sign-off `slack` |
 | Slew | 0.32 ns | no pin over (worst 0.290 ns) | no pin over | sign-off `electrical` |
 | Routing | no overflow, no violation, signals on M2 to M7 | no violation in sign-off's routing check | no violation | sign-off `routing` |
 | DRC, LVS | no error beyond a stock block's | no marker beyond a stock block's in the 160 of 800 windows that the deck read; LVS passed (metal traced to the cells' pins, no device extraction in ASAP7) | the same | sign-off `drc`, `lvs` |
 | Static IR drop | 3% per rail, 2% of it the block's own | 1.15% on the worse rail (VDD) | 1.15% | sign-off `ir` |
-| Power on the workload | | 69.75 mW at TT (estimate: SRAM views are typical only) | 69.74 mW | sign-off `power` |
+| Power on the workload | | 69.75 mW at TT (estimate: SRAM views are typical only) | 69.76 mW | sign-off `power` |
 | No unknown control output after reset | four-state simulation | passes on the RTL and the final netlist | the netlist is the base's | `xcheck`, `final-xcheck` |
 | Scan chains shift | every chain | 21 chains shift with no wrong bit | the netlist is the base's | `make finish` |
-| Equivalence | the ECO netlist against the base | | outputs, registers, clocks, resets and macro inputs proved equal to the synthesized netlist (scan_en at 0); no logic, placement or clock tree change against the base's database; 356 nets rerouted | sign-off `equiv`, `frozen` |
+| Equivalence | the ECO netlist against the base | | outputs, registers, clocks, resets and macro inputs proved equal to the synthesized netlist (scan_en at 0); no logic, placement or clock tree change against the base's database (`frozen`) | sign-off `equiv`, `frozen` |
 
 The repair stage now holds setup to 4 ps on the extracted database, the most that the revised floorplan's routing
-took from a base path in the seventh pass (specification, Repair margins). Release 1.0's revision passes setup by
-0.04 ps, because its base had been repaired to 0 ps.
+took from a base path in the seventh pass (specification, Repair margins). In the eighth pass the revision's routing
+took 0.1 ps of it.
 
 The open items, each with its figure and reason, are listed in `signoff/pending`. Besides them:
 
