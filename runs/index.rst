@@ -207,3 +207,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - detailed routing 0 after 7 iterations, each repair routing 0; sign-off's routing check and deck clean
      - 8,932 (sign-off's cell area); skew 64.0 / 48.4 ps (base) and 64.6 / 48.4 ps (revision) at SS / FF; both signed off
+   * - release_1_1 (both configurations with ``--release`` at bdd432e on the eighth pass's databases)
+     - release runs of the base and the revision
+     - +4.8 (base), +4.7 (revision)
+     - 0.0
+     - +3.0 (base), +2.8 (revision) at FF
+     - 0
+     - clean in both
+     - 8,932; SIGNOFF PASS for both, record 17 of 17; both signed off (skew 64.0 and 64.6 ps at SS)
