@@ -143,11 +143,11 @@ Scan
 There are 21 scan chains. Chains 0 to 19 are clocked by ``clk`` and chain 20 by ``ring_clk``. ``scan_en`` is 1 for shift. In
 functional mode it must be held at 0.
 
-Changes since release 1.0
--------------------------
+Changes from release 1.0 to 1.1
+-------------------------------
 
-The next release (1.1) comes from the eighth pass. It keeps the ports, pin positions, outline, constraints and RTL of
-release 1.0. What changes for the chip team:
+Release 1.1 comes from the eighth pass, and both revisions are signed off in it. It keeps the ports, pin positions,
+outline, constraints and RTL of release 1.0. What changes for the chip team:
 
 - The core clock tree has six more buffers, placed after routing ahead of the branches that arrived earliest, so
   that core skew is within the specification (64.0 ps at SS on the base and 64.6 ps on the revised floorplan,
@@ -199,3 +199,6 @@ release 1.0. What changes for the chip team:
   source attributes. The outline and the pin positions are those of release 1.0.
 - In the revised floorplan, the ECO stage now extracts its routed result and repairs any negative setup or hold with
   threshold swaps and new buffers, every base cell locked, and its change list names what it adds.
+- The LEF abstract and the GDS have the outline and pin positions of release 1.0, because the floorplan database of
+  the eighth pass is identical to the seventh pass's. The SPEF changes with the repair cells. Worst slack inside the block is +4.8 ps setup at SS and +3.0 ps hold at FF on the base (+4.7 and
+  +2.8 ps on the revised floorplan), against +0.31 and +3.23 ps in release 1.0.

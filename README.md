@@ -15,26 +15,33 @@ snoop budgets become 556 ps.
 
 ## Status
 
-Both revisions are signed off. The eighth pass (`runs/eighth_pass.rst`), one `make signoff SIGNOFF_ARGS=--record`
-from an empty build folder at commit e4dca5e, gave SIGNOFF PASS for `kalij_dir` and `kalij_dir_eco`, and every one
-of our own checks passed on both, core skew included: 64.0 ps at SS and 48.4 ps at FF on the base (budget 70 ps),
-64.6 ps and 48.4 ps on the revision with its tree frozen (limit 80 ps). The routed clock balance of the repair stage
-closed it, after three attempts before routing had missed.
+Both revisions are signed off, and release 1.1 delivers them (commit bdd432e, `runs/release_1_1.rst`). The eighth
+pass (`runs/eighth_pass.rst`), one `make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit e4dca5e,
+gave SIGNOFF PASS for `kalij_dir` and `kalij_dir_eco`, and every one of our own checks passed on both, core skew
+included: 64.0 ps at SS and 48.4 ps at FF on the base (budget 70 ps), 64.6 ps and 48.4 ps on the revision with its
+tree frozen (limit 80 ps). The routed clock balance of the repair stage closed it, after three attempts before
+routing had missed. The release runs (`signoff run --release` on both configurations at bdd432e, whose flow stages
+hash the same as e4dca5e's) gave SIGNOFF PASS for both, with all 17 recorded figures matching.
 
-Release 1.0 (commit 2d5b206, `runs/release_1_0.rst`) delivers both revisions from the seventh pass, in which core
-skew misses 80 ps at SS. Release 1.1 is to come from the eighth pass's databases; the release runs
-(`signoff run --release` on both configurations) have not run yet, so it is not made.
+| Release | Commit | Databases | Signed off |
+|---|---|---|---|
+| 1.0 (`runs/release_1_0.rst`) | 2d5b206 | seventh pass | neither revision: core skew 93.4 and 93.8 ps at SS |
+| 1.1 (`runs/release_1_1.rst`) | bdd432e | eighth pass | both revisions |
+
+Each release builds from its own commit with `make signoff`. `doc/integration.rst` lists what changes for the chip
+team from 1.0 to 1.1.
 
 The RTL is frozen at commit 25b91a2, with two later changes for failing runs (ee48b7c, ECC_INJECT, and f83cc04, the
 bank's assertions wait for a first reset; both recorded in the specification). The outline is a box of 399.168 x
 190.080 um with an L core of 54,379 um2, at 52% utilization set at the floorplan.
 
-Both columns come from the eighth pass, the flow of commit e4dca5e and its sign-off runs with `--record`. The bench
-figures come from the sign-off runs.
+Both columns come from release 1.1: the release runs at commit bdd432e on the eighth pass's databases (flow of
+commit e4dca5e), whose figures equal those of the pass's `--record` runs. The bench figures come from the release
+runs, and the own checks' figures from the eighth pass.
 
 | Target | Limit | Base | Revised floorplan | Where |
 |---|---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
+| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` | `signoff run` |
 | Signed off (command and our own checks) | both revisions | yes | yes | |
 | Throughput on interleaved traffic | at least 1000 requests per kilocycle | 1000 | 1000 | bench run `test=workload` |
 | Rate under evictions with sharers | bound 30 / (13 + R) | 390 per kilocycle at R = 60 cycles (bound 411) | 390 | bench run `test=evict` |
@@ -85,6 +92,9 @@ The open items, each with its figure and reason, are listed in `signoff/pending`
   left 12 nets without wires in a trial on the seventh pass and none in the eighth pass's first round, so the
   comment in `flow/timing_eco.tcl` that every swap takes its cell's wires overstates it. It is left as it is until
   the next change to that script, because any change to it runs the repair stage again.
+- Sign-off's `rtl` check, which compares the RTL with the synthesized netlist (`scan_en` at 0), rests 1,757 of its
+  30,934 compare points, the banks' `stored_partner` registers, on 20,000 random cycles rather than a proof. It
+  passes, and says so in a note in every run.
 - Hold repair can read a miss as met without changing anything (in the revision's stage on `mem_cmd_ready`, and on
   the sixth pass's second round). The repair stage reads the extraction again before each hold step and buffers a pin
   that still misses.
