@@ -135,4 +135,4 @@ needs the Debian package `rumur`.
 | `make eco`, `make eco-checks`, `make eco-views` | the revised floorplan's ECO on the base's final database (`FLOW_VARIANT=eco`), then its checks (skew, change list and 3% bound with a bad case, clock-tree comparison, budgets with a bad case) and its views |
 | `make signoff` | everything above from the checkout to GDS, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew against the base's 70 ps budget, SLVT share and its bad case, floorplan and utilization, four-state simulation of the final netlist); then the ECO, its checks, views and sign-off (`signoff/kalij_dir_eco.toml`). `build/signoff_steps.txt` lists each step's outcome. Detailed routing and each sign-off run hold one lock (`build/heavy.lock`), because each takes about 30 GB. Flow stages run at 8 threads and detailed routing at 14. In the eighth pass, synthesis through detailed routing took 1 h 16 min, of which detailed routing took 46 min, the repair stage 2 h 55 min (the skew trim and three rounds), the finish 6 min and the base's sign-off run 23 min |
 
-The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (9 minutes, 535 s, on a clean clone of commit e4dca5e with an empty HOME, run beside the flow's synthesis).
+The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (8 minutes, 492 s, on a clean clone of commit c0ecaf0 with an empty HOME).
