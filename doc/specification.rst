@@ -452,7 +452,8 @@ may chain several tests, each later one starting from a core reset:
    * - ``test=early_victim_ack``
      - after a core reset, an eviction that takes a TSB entry no request has used since the reset, and a copy of its
        back-invalidation's acknowledgment swept over 24 cycles ahead of the real one; exactly one of the two is counted
-       and the other logged
+       and the other logged. Then such an eviction into each entry from 3 to 31, and again into each from 3 to 29
+       after a core reset that falls while entries 0 to 29 each wait for a held acknowledgment
    * - ``test=stale_count_victim``
      - a core reset with the ring handshake at rest, falling once the first snoop of a stream of RdExcl that each
        snoop one sharer has left and while the stream is still taken, so that an acknowledgment count is on its way to
@@ -525,16 +526,21 @@ left:
 With release 1.2's RTL the default draw is unchanged in its outcome, and its one mutant in the changed logic (the
 synchronized pin stuck at 0 in the readies' reset) is caught. Two more draws (``--seed 1`` and ``--seed 2``) drew four
 more mutants in the reset logic, all caught, and left eleven survivors elsewhere. The bench gained a directed case for
-each of the nine that the ports can show. Drawn again, seed 1 leaves none and seed 2 leaves three:
+each of the ten that the ports can show. Drawn again, seed 1 leaves none and seed 2 leaves two, neither of which a port
+can show:
 
 - ``data_valid`` of a bank without its reset is high for at most one cycle inside a core reset, while everything that
   reads it is held in reset, and the first lookup rewrites the partner data. It cannot be observed.
 - A TSB count that is not cleared when its entry is allocated is already zero, because a count is zero whenever its
   entry is free. It cannot be observed.
-- A TSB count that leaves reset at 1 in one entry (seed 2's mutant 106) still survives. The new case
-  ``fresh_victim_entries`` aims an early acknowledgment at an eviction into each entry that no request has used since
-  reset, and catches the same mutation planted by hand in entry 17, but not in the entry that the draw picks. It is
-  open.
+
+Seed 2's mutant 106 keeps the decrement's enable on in reset in entry 17, so that the reset leaves that entry's count
+as it was. It survived the first redraw, because the case ``fresh_victim_entries``, which aims an early acknowledgment at
+an eviction into each entry that no request has used since the reset, entered each reset with every count at zero.
+That case now runs a second pass in which entries 0 to 29 each hold a RdExcl waiting for one held acknowledgment when
+the reset falls, so that each count is 1 then (issue stops with fewer than 2 entries free and unreserved, so 30 is the
+most that can wait), and the eviction then goes into each entry from 3 to 29. The second draw of seed 2 catches it
+there (``test=core_reset,core_reset_acks,early_victim_ack,stale_count_victim``).
 
 One mutant is caught at a single point only. A TSB counter that leaves reset with the protocol stage's count (drawn on
 entry 9) is caught by ``test=stale_count_victim`` with the two-period pulse, entry 9 and the copy of the acknowledgment

@@ -3177,7 +3177,8 @@ module kalij_dir_tb;
     ack_latency_max = 40;
     early_victim_ack_trial(-1, entry);
     for (int delay = 0; delay < 24; delay++) early_victim_ack_trial(delay, entry);
-    fresh_victim_entries();
+    fresh_victim_entries(1'b0);
+    fresh_victim_entries(1'b1);
     drain_and_check_registers();
   endtask
 
@@ -3186,10 +3187,15 @@ module kalij_dir_tb;
   // entry that has not been the lowest free entry since the reset, here for every target from 3 to 31. The copy of
   // the acknowledgment is sent 9 cycles after the pair is queued, the delay at which early_victim_ack lands it
   // between the eviction's directory write and the load of its count.
-  task automatic fresh_victim_entries();
+  // With held_counts, each target's core reset falls while entries 0 to 29 each hold a RdExcl waiting for one held
+  // acknowledgment, so that each of those counts is 1 when the logic enters reset. Issue stops with fewer than 2
+  // entries free and unreserved, so 30 is the most that can wait, and the targets run from 3 to 29. A count that the
+  // reset leaves standing is then still there when the eviction takes its entry.
+  task automatic fresh_victim_entries(bit held_counts);
     int delay = 9;
     int set = 8'h2B;
-    for (int target = 3; target < 32; target++) begin
+    int last = held_counts ? 29 : 31;
+    for (int target = 3; target <= last; target++) begin
       int below = target - 3;
       bit [29:0] lines[5];
       bit [29:0] victim;
@@ -3198,6 +3204,7 @@ module kalij_dir_tb;
       dir_transaction miss;
       for (int j = 0; j < 5; j++) lines[j] = same_bank_line(6400, set, j);
       bank = bank_of(lines[0], banks);
+      if (held_counts) hold_every_count();
       core_reset_quiet();
       for (int j = 0; j < 4; j++) send_wait(RD_SHARED, 2, lines[j]);
       for (int j = 0; j < below; j++) send_wait(RD_SHARED, 5, line_at(8100 + j, 8'h80 + j));
@@ -3214,9 +3221,22 @@ module kalij_dir_tb;
       wait_finished(miss);
       release_socket(5);
       wait_idle();
-      $display("fresh victim entry %0d: copy taken %0d cycles after the miss", target,
-               first_ack_accept_cycle - miss.accept_cycle);
+      $display("fresh victim entry %0d%s: copy taken %0d cycles after the miss", target,
+               held_counts ? " after a reset with counts held" : "", first_ack_accept_cycle - miss.accept_cycle);
       check_stray_ack_outcome(delay);
+    end
+  endtask
+
+  // Entries 0 to 29 each take a RdExcl that snoops socket 5 alone, whose acknowledgment is held, so that each
+  // entry's count stands at 1. The core reset that follows drops them.
+  task automatic hold_every_count();
+    dir_transaction waiting;
+    for (int j = 0; j < 30; j++) send_wait(RD_SHARED, 5, line_at(8300 + j, 8'hC0 + j));
+    socket_hold[5] = 1'b1;
+    for (int j = 0; j < 30; j++) begin
+      send_last(RD_EXCL, 6, line_at(8300 + j, 8'hC0 + j), waiting);
+      wait_snoops(waiting);
+      expect_equal(waiting.entry, j, "TSB entry of a RdExcl waiting for a held acknowledgment");
     end
   endtask
 

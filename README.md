@@ -81,7 +81,9 @@ The open items, each with its figure and reason, are listed in `signoff/pending`
   the shortest that resets the core domain completely. The TSB counter mutant that leaves reset with the protocol
   stage's count is caught at one point of the short sweep only. With the minimum pulse it behaves as the design,
   because that count is zero after about four cycles of reset (specification, bench runs).
-- Seed 2's TSB count mutant 106 (a count that leaves reset at 1 in one entry) survives a second draw although the new `fresh_victim_entries` case catches the same mutation planted in entry 17 (specification, Verification).
+- Seed 2 of the mutant draw leaves two survivors that no port can show (specification, Verification). Its mutant 106
+  (a TSB count that the reset leaves standing) survived until `test=early_victim_ack` gained a pass whose core reset
+  falls with 30 counts at 1, and seed 2 drawn again catches it.
 - Extraction puts every core clock sink 28 to 72 ps earlier than the flow's estimate at SS, all of it in the tree
   above the leaf drivers (`runs/clock_arrivals.rst`, `make clock-arrivals`). The tree is still balanced on the
   estimate, and the repair stage restores the balance after routing with six buffers ahead of the early branches.
