@@ -44,6 +44,48 @@ buffers and inverters to flip-flop outputs:
 No flip-flop is added, so no scan stitch and no new clock sink. The nets routed again are the five that gained or lost a
 pin: ``_42017_``, ``_49895_``, ``port_reset``, ``net9260`` and ``reset_hold__95611__out``.
 
+Stage times
+-----------
+
+The base's stages up to the finish are release 1.1's (``runs/release_1_1.rst``): their content stamps hash the same, so
+``make signoff`` reuses those databases and runs only the stages below. Times are wall-clock on the 15-core build
+machine, at 8 threads and 14 for routing, from the logs' write times where a stage's log gives no elapsed time. Peak
+memory is the tool's own figure where its log gives one; the steps run by the flow's ``run`` target log none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``make reset-hold``, then the revision's ``make eco``)
+     - Base
+     - Revision
+   * - synthesis of the changed RTL (the cells' source)
+     - 2 min 18 s, 0.45 GB
+     - (the base's)
+   * - cone tracing and cell placement (``eco/reset_hold_cone.py``, ``eco/reset_hold.tcl``; the revision's pin moves)
+     - 20 s
+     - 2 min 45 s
+   * - incremental global and detailed routing (``eco/route_eco.tcl``)
+     - 12 min 57 s, of which the router 7 min 17 s, 16.0 GB
+     - 16 min 10 s, of which the router 12 min 34 s, 16.2 GB
+   * - extraction
+     - 32 s
+     - 34 s
+   * - timing in both modes at SS and FF, and repair (nothing to repair)
+     - 3 min 29 s
+     - 4 min 55 s
+   * - fill and finish
+     - 55 s
+     - 41 s
+   * - final report and GDS
+     - 5 min 7 s, 4.2 GB
+     - 4 min 53 s, 4.1 GB
+   * - hand-off views, one corner a session
+     - 3 min 3 s
+     - about 1 min a corner
+   * - reference netlist for equivalence (``eco/reset_hold_netlist.py``)
+     - under 1 min
+     - (the base's)
+
 Routing only the changed nets
 -----------------------------
 
