@@ -215,11 +215,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - clean in both
      - 8,932; SIGNOFF PASS for both, record 17 of 17; both signed off (skew 64.0 and 64.6 ps at SS)
-   * - release_1_2 (reset-hold ECO on release 1.1's databases, record runs at 0d504af)
+   * - release_1_2 (reset-hold ECO on release 1.1's databases; ``make signoff SIGNOFF_ARGS=--record`` at 837854e, both configurations with ``--release`` at 6baaaf8)
      - ECO routed, finished and signed off (both)
      - +4.8 (base), +4.7 (revision)
      - 0.0
      - +3.0 (base), +2.8 (revision) at FF
      - 0
      - clean in both
-     - 8,932; 1 cell added and 5 nets routed again on each revision; SIGNOFF PASS for both (record runs); release runs not run
+     - 8,932; 1 cell added and 5 nets routed again on each revision; SIGNOFF PASS for both, record 17 of 17; both signed off (skew 64.0 and 64.3 ps at SS)

@@ -185,32 +185,61 @@ changed nothing. The change's paths are one gate on the readies' reset, far from
      -
 
 The clock-tree comparison finds none of the 2,476 clock cells changed and no sink new, lost or driven by another buffer.
-The base's ``--record`` run at 0d504af:
+One ``make signoff SIGNOFF_ARGS=--record HEAVY_LOCK= SIGNOFF_THREADS=7`` at commit 837854e ran every step in 48 minutes.
+The base's stages and both ECO stages were reused, their content stamps unchanged; the views, every own check and both
+sign-off commands ran, the two commands side by side. ``build/signoff_steps.txt``:
 
 ::
 
-   PASS  equiv        6 of 6 items passed, 160 s
-   PASS  frozen       10 of 10 items passed, 227 s
+   PASS finish            PASS eco                  PASS eco-budgets          PASS eco-budgets-cases
+   PASS eco-slvt          PASS final-slvt           PASS eco-xcheck           PASS eco-floorplan
+   PASS final-floorplan   PASS xcheck               PASS eco-changes          PASS eco-changes-cases
+   PASS final-xcheck      PASS eco-scan-shift       PASS reset-hold-scan-shift
+   PASS reset-hold-changes                          PASS reset-hold-changes-cases
+   PASS eco-reset-hold-changes                      PASS final-skew           PASS eco-skew
+   PASS reset-hold-clock-tree                       PASS eco-clock-tree
+   PASS signoff-command   PASS eco-signoff-command
+
+The base's sign-off command in it:
+
+::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  frozen       10 of 10 items passed, 266 s
            note: logic: frozen.except allows 4 changes
-   PASS  rtl          7 of 7 items passed, 1647 s
-   PASS  faults       1 of 1 items passed, 259 s
-   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 328 s
+   PASS  coverage     3 of 3 items passed, 1242 s
+   PASS  rtl          7 of 7 items passed, 1975 s
+           note: not a full proof: 1758 of 30934 compare points rest on 20000 random cycles (gen_bank[0].u_bank...
+   PASS  mutants      2 of 2 items passed, 2262 s
+   PASS  faults       1 of 1 items passed, 378 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=54180 ... cell_area_um2=8932 ... power_mw=69.752 period_ns=1.111 setup_slack_ns=0.00481 hold_slack_ns=0.003011
    SIGNOFF PASS kalij_dir: 31 passed; not applicable: antenna, levels, record
 
-The revision's ``--record`` run beside it, at 6 threads:
+The revision's, beside it:
 
 ::
 
+   figures: ... cell_area_um2=8932 wire_length_um=5.7207e+05 power_mw=69.756 period_ns=1.111 setup_slack_ns=0.00472 hold_slack_ns=0.002838
    SIGNOFF PASS kalij_dir_eco: 31 passed; not applicable: antenna, levels, record
 
-The first sign-off run, at f7364a8 inside ``make signoff``, failed ``frozen`` (its except named the new cell, where the
-check names the four registers whose next state changed: ``u_core_reset.reset``, ``u_ingress.req_ready_q``,
-``u_tsb.ack0_ready_q`` and ``u_ring.u_core_reset_sync.stage1_q``) and ``equiv`` (1,725 of 9,413 registers undecided
-against the fresh synthesis of the changed RTL, all bank ``stored_partner`` registers). Equivalence now takes release
-1.1's synthesis with the change applied by ``eco/reset_hold_netlist.py``, so register names are release 1.1's, and the
-rtl check compares the final netlist with the changed RTL. Every own step of that ``make signoff`` passed on both
-revisions: skew, SLVT share (12.6%), utilization (53.4%), four-state simulation, scan shift, change lists, clock-tree
-comparisons, the 3% bound and the budgets.
+The figures written to ``runs/signoff.csv`` were those of the record runs at 0d504af, so the file did not change. The
+fault (release 1.1's reset as a patch) was caught by the run
+``test=ring_reset,reset_ready,ring_reset_min,core_reset_min,core_reset_handshake,core_reset_ring_clock``
+(``ack0_ready rose at edge 4 after rst_n rose``). The default mutant draw caught 30 of 30 and 19 of 20 in control logic,
+its survivor the bank's ``address_allocate`` that the specification shows unobservable. Coverage reached 717 of 717 lines
+and 288 of 289 branches.
+
+Before that, the record runs had been made at 0d504af by the two sign-off targets on their own, side by side, with the
+same verdicts and figures. The first sign-off run, at f7364a8 inside ``make signoff``, failed ``frozen`` (its except
+named the new cell, where the check names the four registers whose next state changed: ``u_core_reset.reset``,
+``u_ingress.req_ready_q``, ``u_tsb.ack0_ready_q`` and ``u_ring.u_core_reset_sync.stage1_q``) and ``equiv`` (1,725 of
+9,413 registers undecided against the fresh synthesis of the changed RTL, all bank ``stored_partner`` registers).
+Equivalence now takes release 1.1's synthesis with the change applied by ``eco/reset_hold_netlist.py``, so register
+names are release 1.1's, and the rtl check compares the final netlist with the changed RTL. Every own step of that
+``make signoff`` passed on both revisions: skew, SLVT share (12.6%), utilization (53.4%), four-state simulation, scan
+shift, change lists, clock-tree comparisons, the 3% bound and the budgets.
 
 The views were written at SS and FF one corner a session. GDS, netlist and SPEF stay build outputs:
 
@@ -260,25 +289,76 @@ reset fell inside an extension, because the second reset sets the hold again.
 With the change and the new tests the default mutant draw keeps release 1.1's outcome (30 of 30, and 19 of 20 in
 control logic with the one unobservable survivor), and its one mutant in the changed line is caught. Two more draws,
 with ``--seed 1`` and ``--seed 2``, put four more mutants into the reset logic, all caught, and left eleven survivors
-elsewhere. The bench gained a case for each of the nine that the ports can show, and drawn again seed 1 leaves none
-and seed 2 leaves three: two that no port can show and one that is still open (specification, Verification).
+elsewhere. The bench gained a case for each of the ten that the ports can show, and drawn again seed 1 leaves none
+and seed 2 leaves two that no port can show (specification, Verification). Seed 2's mutant 106, a TSB count that the
+reset leaves standing in entry 17, survived the first redraw; ``test=early_victim_ack`` now runs its fresh-entry
+evictions again after a core reset that falls with entries 0 to 29 each waiting for a held acknowledgment, and the
+second redraw catches it there:
+
+::
+
+   106,control,caught,"test=core_reset,core_reset_acks,early_victim_ack,stale_count_victim","...dir_tsb.sv:335: bit 0 of a
+   constant inverted in 'if (reset) begin', in the logic of u_tsb.count_q"
+   PASS  mutants      2 of 2 items passed, 381 s
+           note: survivor 92 (control): ...dir_bank.sv:140: u_core_reset.reset stuck at 0 as the condition of
+           'data_valid <= 1'b0;', in the logic of gen_bank[2].u_bank.data_valid
+           note: survivor 96 (control): ...dir_tsb.sv:374: u_tsb.alloc_onehot[19] stuck at 0 as the condition of
+           'count_q[entry] <= '0;', in the logic of u_tsb.count_q
 
 The four-state simulation of the changed RTL and of both final netlists shows no unknown control output after reset,
 and every chain of both final netlists shifts (21 chains, 525 shift cycles). The first netlist written from the ECO's
 database declared ``reset_hold__95611_`` as both the new cell and its output net, which Icarus refused in the scan
 shift simulation, so the net is now ``reset_hold__95611__out`` and the stage ran again.
 
+Release runs
+------------
+
+Both configurations ran with ``--release`` at commit 6baaaf8 on the same databases, side by side, each with its own
+``--out``, after the ``make signoff`` above had renewed the record (the commits between 837854e and 6baaaf8 change only
+this record). Every figure matched ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   signoff run signoff/kalij_dir.toml -j 8 --release --out build/release_base_12
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 201 s
+   PASS  slack        36 of 36 items passed, 218 s
+   PASS  frozen       10 of 10 items passed, 311 s
+   PASS  rtl          7 of 7 items passed, 1973 s
+   PASS  mutants      2 of 2 items passed, 2270 s
+   PASS  drc          3 of 3 items passed, 2385 s
+   PASS  faults       1 of 1 items passed, 388 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=8932 ... power_mw=69.752 period_ns=1.111 setup_slack_ns=0.00481 hold_slack_ns=0.003011
+   SIGNOFF PASS kalij_dir: 32 passed; not applicable: antenna, levels
+   (46 min 25 s)
+
+   signoff run signoff/kalij_dir_eco.toml -j 6 --release -D base=build/flow/results/asap7/kalij_dir/reset_hold \
+       -D eco=build/flow/results/asap7/kalij_dir/eco --out build/release_eco_12
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 245 s
+   PASS  frozen       10 of 10 items passed, 249 s
+   PASS  slack        36 of 36 items passed, 842 s
+   PASS  sdc          21 of 21 items passed, 2314 s
+           note: nothing fails under the pending row kalij_dir_eco:sdc in signoff 1.6d: remove the row if its fault is mended
+   PASS  drc          3 of 3 items passed, 3015 s
+   PASS  faults       1 of 1 items passed, 283 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=8932 wire_length_um=5.7207e+05 power_mw=69.756 period_ns=1.111 setup_slack_ns=0.00472 hold_slack_ns=0.002838
+   SIGNOFF PASS kalij_dir_eco: 32 passed; not applicable: antenna, levels
+   (55 min 9 s)
+
+The ``kalij_dir_eco:sdc`` row stays: its fault is not mended, since an SDC with a 500 ps request budget in place of
+556 ps still passes ``sdc`` (21 of 21, 903 s, tried again on an idle machine in this release's work). ``make
+eco-budgets`` stands in and fails that SDC.
+
 What stays open
 ---------------
 
-- The release runs (``signoff run --release`` on both configurations) were not run in this session. A first attempt
-  combined ``--record`` and ``--release`` in one run, which the command refuses, and the session's time ran out after the
-  record runs. Release 1.2 is therefore marked as not yet released in the README.
-- The steps of ``make signoff SIGNOFF_ARGS=--record`` at commit f7364a8 passed, every own check on both revisions
-  included, but both sign-off commands failed there (frozen named ``reset_hold_*`` where the check names the changed
-  registers, and equivalence against the fresh synthesis left 1,725 registers undecided). Those were fixed at 0d504af
-  and the two commands were run again by their make targets, side by side, on the same databases. ``make signoff`` as
-  one command has not run from an empty build folder for release 1.2.
+- ``make signoff`` ran as one command at 837854e with the base's stages and both ECO stages reused from the build
+  folder, their content stamps unchanged. It did not run from an empty build folder for release 1.2: that takes about
+  six hours (release 1.1's run from an empty folder, ``runs/release_1_1.rst``), and the base's stages are release 1.1's,
+  whose inputs are unchanged since that run.
 - The minimum core reset of 20 periods stays, set by the ring node (specification, Reset-hold ECO).
-- Seed 2's TSB count mutant 106 survives (specification, Verification).
-- The ``kalij_dir_eco:sdc`` tool row; its retry this session gave no verdict (``signoff/pending``).
+- The ``kalij_dir_eco:sdc`` tool row (``signoff/pending``).
+- Seed 2 of the mutant draw leaves two survivors that no port can show (specification, Verification).

@@ -18,15 +18,18 @@ minimum pulse width (DR-17).
 
 Release 1.2 delivers both revisions with the DR-17 fix, made by a functional ECO on release 1.1's routed databases
 (`runs/release_1_2.rst`). The core now stays in reset while the ring node holds a register access in its handshake, and
-the minimum low time of `rst_n` falls from 38 to 20 `clk` periods. Both configurations give SIGNOFF PASS in their `--record` runs at 0d504af (31 checks each, `faults` and `rebuilt` among them), and every one of our own checks passes on both revisions. The release runs with `--release` were not run in this session, so release 1.2 is recorded but not yet released. The `make signoff` run at f7364a8 passed every step but the two
-sign-off commands, whose frozen and equivalence settings were then fixed; the two commands were run again by their make
-targets on the same databases, not as one `make signoff`.
+the minimum low time of `rst_n` falls from 38 to 20 `clk` periods. One `make signoff SIGNOFF_ARGS=--record` at 837854e
+passed every step: SIGNOFF PASS for both configurations (31 checks each, `faults` and `rebuilt` among them) and every
+one of our own checks on both revisions. The release runs with `--release` at 6baaaf8 then gave SIGNOFF PASS for both
+(32 checks each, the record's 17 figures matched). That `make signoff` reused the base's and both ECO stages' databases
+from the build folder, whose content stamps were unchanged; it has not run from an empty build folder for release 1.2
+(release 1.1's base stages, which it reuses, were built from an empty folder in about six hours).
 
 | Release | Commit | Databases | Signed off |
 |---|---|---|---|
 | 1.0 (`runs/release_1_0.rst`) | 2d5b206 | seventh pass | neither revision: core skew 93.4 and 93.8 ps at SS |
 | 1.1 (`runs/release_1_1.rst`) | bdd432e | eighth pass | both revisions |
-| 1.2 (`runs/release_1_2.rst`) | 0d504af (record runs) | release 1.1's, with the reset-hold ECO | both revisions (SIGNOFF PASS and every own check); release runs with `--release` not yet run |
+| 1.2 (`runs/release_1_2.rst`) | 6baaaf8 (release runs; `make signoff` record at 837854e) | release 1.1's, with the reset-hold ECO | both revisions |
 
 Each release builds from its own commit with `make signoff`. `doc/integration.rst` lists what changes for the chip
 team from one release to the next.
@@ -39,12 +42,14 @@ a fresh synthesis of the changed RTL differs throughout and left 1,725 registers
 runs (ee48b7c and f83cc04) and the reset-hold patch, each recorded with its reason in the specification. The outline is
 a box of 399.168 x 190.080 um with an L core of 54,379 um2, at 52% utilization set at the floorplan.
 
-Both columns come from the `--record` runs of `kalij_dir` and `kalij_dir_eco` at commit 0d504af on release 1.2's databases, and the own checks' figures of both columns from the `make signoff` steps at f7364a8 on the same databases (`runs/release_1_2.rst`).
+Both columns come from the `--release` runs of `kalij_dir` and `kalij_dir_eco` at commit 6baaaf8 on release 1.2's
+databases, and the own checks' figures of both columns from the `make signoff` steps at 837854e on the same databases
+(`runs/release_1_2.rst`).
 
 | Target | Limit | Base | Revised floorplan | Where |
 |---|---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS (31 passed; `faults` and `rebuilt` pass) | SIGNOFF PASS (31 passed; `faults` and `rebuilt` pass) | `signoff run` |
-| Signed off (command and our own checks) | both revisions | yes (release runs not yet run) | yes (release runs not yet run) | |
+| Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS with `--release` (32 passed; `faults`, `rebuilt` and `record` pass) | SIGNOFF PASS with `--release` (32 passed; `faults`, `rebuilt` and `record` pass) | `signoff run` |
+| Signed off (command and our own checks) | both revisions | yes | yes | |
 | Throughput on interleaved traffic | at least 1000 requests per kilocycle | 1000 | 1000 | bench run `test=workload` |
 | Rate under evictions with sharers | bound 30 / (13 + R) | 390 per kilocycle at R = 60 cycles (bound 411) | 390 | bench run `test=evict` |
 | Core reset, minimum low time | the interface's 20 periods (38 in release 1.1) | `test=core_reset_min` passes at 20 periods (failed on release 1.1) and the four reset tests pass; sign-off's `faults` plants release 1.1's reset and the bench fails | the same RTL | sign-off `bench`, `faults` |
@@ -97,8 +102,8 @@ The open items, each with its figure and reason, are listed in `signoff/pending`
   left 12 nets without wires in a trial on the seventh pass and none in the eighth pass's first round, so the
   comment in `flow/timing_eco.tcl` that every swap takes its cell's wires overstates it. It is left as it is,
   because any change to that script runs release 1.1's repair stage again.
-- Sign-off's `rtl` check, which compares the RTL with the synthesized netlist (`scan_en` at 0), rests 1,757 of its
-  30,934 compare points, the banks' `stored_partner` registers, on 20,000 random cycles rather than a proof. It
+- Sign-off's `rtl` check, which compares the RTL with the synthesized netlist (`scan_en` at 0), rests 1,758 of its
+  30,934 compare points (1,757 in release 1.1), the banks' `stored_partner` registers, on 20,000 random cycles rather than a proof. It
   passes, and says so in a note in every run.
 - Hold repair can read a miss as met without changing anything (in the revision's stage on `mem_cmd_ready`, and on
   the sixth pass's second round). The repair stage reads the extraction again before each hold step and buffers a pin
