@@ -223,3 +223,11 @@ area without fill, taps or macros. A dash means the run did not reach the stage 
      - 0
      - clean in both
      - 8,932; 1 cell added and 5 nets routed again on each revision; SIGNOFF PASS for both, record 17 of 17; both signed off (skew 64.0 and 64.3 ps at SS)
+   * - core_reset_minimum (bench only; the minimum of ``rst_n`` derived again, 22 periods, and ``test=core_reset_min`` extended)
+     - RTL simulation (sign-off's bench, coverage and mutants)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -; ``test=core_reset_min`` fails at 20 periods and passes at 21 and 22

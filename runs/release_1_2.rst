@@ -4,6 +4,8 @@ Release 1.2: the reset-hold ECO
 Release 1.2 fixes DR-17 on both revisions by a functional ECO on release 1.1's routed databases. The core now stays in
 reset after ``rst_n`` is released while its synchronizer of the ring node's handshake request reads high, and the
 minimum low time of ``rst_n`` falls from 38 to 20 ``clk`` periods (specification, Reset-hold ECO; interface, Resets).
+The 20 periods were derived again later for a write that the ring node takes after ``rst_n`` has fallen, and the
+minimum of the same design is 22 periods (``core_reset_minimum.rst``).
 
 The change
 ----------

@@ -122,6 +122,11 @@ built = "build/flow/views/kalij_dir_shift.sdc"
 patch = "tests/cases/reset_hold/release_1_1_reset.patch"
 fails = "bench"
 
+# A core reset pulse two periods under the minimum must fail the bench.
+[[fault]]
+patch = "tests/cases/reset_hold/core_reset_20_periods.patch"
+fails = "bench"
+
 # POWER
 # Macro power is the estimate (4 mW a 256x128 SRAM, 1.5 mW a 32x46 register file) less the mean Liberty power
 # of its instances under the workload's activity: 0.70 mW (0.56 to 0.84) and 0.21 mW, from the clock and

@@ -4,6 +4,7 @@ module kalij_dir_tb;
 
   // CLOCKS AND RESETS
   real period_ns = 1.111;
+  real ring_period_ns = 10.0;        // changed only while the ring is idle
   bit clk;
   bit ring_clk;
   logic rst_n;
@@ -82,7 +83,7 @@ module kalij_dir_tb;
   string test_name = "workload";
   bit trace = $test$plusargs("trace");
   int seed = 1;
-  int core_reset_periods = 20;       // a shorter pulse, to see the minimum-width checks fail
+  int core_reset_periods = 22;       // a shorter pulse, to see the minimum-width checks fail
   int ring_reset_periods = 2;        // 0 gives a third of a period that no edge samples
   longint cycle_limit = 400000;
   int checks = 0;
@@ -130,21 +131,54 @@ module kalij_dir_tb;
   endtask
 
   // CLOCK GENERATION
+  // Both clocks are built from whole picoseconds, so that a period is exactly the one asked for and edges can be
+  // placed against each other to the picosecond
+  function automatic longint picoseconds(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  function automatic longint high_phase_ps(real ns);
+    return (picoseconds(ns) + 1) / 2;
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("core_reset_periods=%d", core_reset_periods));
     void'($value$plusargs("ring_reset_periods=%d", ring_reset_periods));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #((picoseconds(period_ns) - high_phase_ps(period_ns)) / 1000.0) clk = 1'b1;
+      #(high_phase_ps(period_ns) / 1000.0) clk = 1'b0;
+    end
   end
 
-  // ring_clk stops low while ring_clock_stop is set
+  // ring_clk stops low while ring_clock_stop is set. ring_stretch_ps lengthens the next low phase once.
   bit ring_clock_stop = 0;
+  longint ring_stretch_ps = 0;
   initial forever begin
-    #5.0;
+    longint phase_ps;
+    phase_ps = high_phase_ps(ring_period_ns);
+    if (!ring_clk) begin
+      phase_ps = picoseconds(ring_period_ns) - phase_ps + ring_stretch_ps;
+      ring_stretch_ps = 0;
+    end
+    #(phase_ps / 1000.0);
     if (!ring_clock_stop || ring_clk) ring_clk = ~ring_clk;
   end
+
+  // Moves the ring clock so that one of its rising edges falls at edge_time, by stretching the low phase after the
+  // next rising edge. The edges around edge_time must not include the stretched period, so it has to lie three ring
+  // periods ahead.
+  task automatic ring_clock_align(realtime edge_time);
+    longint period_ps = picoseconds(ring_period_ns);
+    longint ahead_ps;
+    @(posedge ring_clk);
+    ahead_ps = picoseconds(edge_time - $realtime);
+    checks++;
+    if (ahead_ps < 3 * period_ps) fail($sformatf("ring edge asked for %0d ps ahead, under three periods", ahead_ps));
+    else ring_stretch_ps = ahead_ps % period_ps;
+  endtask
 
   initial begin
     #2ms;
@@ -192,8 +226,11 @@ module kalij_dir_tb;
   // ring reset that emptied the node
   bit node_open = 0;
   longint node_taken_cycle = -1;
+  realtime node_taken_time = -1;
   longint node_answer_cycle = -1;
   longint node_drop_cycle = -1;
+  longint node_taken_ring = -1;
+  longint node_drop_ring = -1;
   longint ring_clear_cycle = -1;
 
   // TSB entries as seen from the snoops
@@ -938,6 +975,8 @@ module kalij_dir_tb;
       ring_packet_t r = '0;
       node_open = 1'b1;
       node_taken_cycle = cycle;
+      node_taken_time = $realtime;
+      node_taken_ring = ring_cycle;
       r.kind = RING_RESPONSE;
       r.address = p.address;
       e.value = r;
@@ -1006,6 +1045,7 @@ module kalij_dir_tb;
           node_open = 1'b0;
           node_answer_cycle = last_ring_stall ? cycle : ring_last_edge_cycle;
           node_drop_cycle = last_ring_stall ? -1 : ring_edge_before_cycle;
+          node_drop_ring = last_ring_stall ? -1 : ring_cycle - 2;
         end
       end
     end
@@ -2010,7 +2050,7 @@ module kalij_dir_tb;
     longint start;
     longint window_start;
     longint measured;
-    real bound;
+    real estimate;
     use_sockets(0, 7);
     ack_latency_min = latency;
     ack_latency_max = latency;
@@ -2024,13 +2064,15 @@ module kalij_dir_tb;
     window_start = accept_cycles[start + 63];
     cycles(1010);
     measured = accepted_between(window_start, window_start + 1000);
-    bound = 30000.0 / (13.0 + latency);
+    estimate = 30000.0 / (13.0 + latency);
     $display("FIGURE eviction_requests_per_kilocycle %0d", measured);
-    $display("eviction bound 30/(13+R) at R = %0d cycles: %0.1f requests per kilocycle", latency, bound);
+    $display("eviction estimate 30/(13+R) at R = %0d cycles: %0.1f requests per kilocycle", latency, estimate);
     checks++;
-    if (real'(measured) > bound * 1.05) fail($sformatf("eviction rate %0d is above the bound %0.1f", measured, bound));
+    if (real'(measured) > estimate * 1.05)
+      fail($sformatf("eviction rate %0d is over 5%% above the estimate %0.1f", measured, estimate));
     checks++;
-    if (real'(measured) < bound * 0.5) fail($sformatf("eviction rate %0d is below half the bound %0.1f", measured, bound));
+    if (real'(measured) < estimate * 0.5)
+      fail($sformatf("eviction rate %0d is below half the estimate %0.1f", measured, estimate));
     drain_and_check_registers();
   endtask
 
@@ -2060,13 +2102,16 @@ module kalij_dir_tb;
 
   // With the handshake at rest the readies rise at the fourth or fifth edge after rst_n rose. A request that the
   // node held across the release moves that to the fourth or fifth edge after the node dropped it, which the
-  // bench takes as the ring edge before the one that put the answer out. A ring reset in the core reset clears
-  // the request by its fifth ring edge at the latest, and the readies then rise by the fifth edge after that.
+  // bench takes as the ring edge before the one that put the answer out. An access that the node took once it saw
+  // the reset is put out two ring edges after the take with no request, and leaves the readies alone. A ring reset
+  // in the core reset clears the request by its fifth ring edge at the latest, and the readies then rise by the fifth
+  // edge after that.
   function automatic void check_ack_rise();
     longint rises[2] = '{first_ack_ready_cycle, first_ack1_ready_cycle};
     longint earliest = reset_release_cycle + 4;
     longint latest = reset_release_cycle + 5;
-    if (node_drop_cycle > reset_fall_cycle && node_taken_cycle < reset_release_cycle && node_drop_cycle + 4 > earliest) begin
+    if (node_drop_cycle > reset_fall_cycle && node_taken_cycle < reset_release_cycle && node_drop_ring - node_taken_ring >= 2 &&
+        node_drop_cycle + 4 > earliest) begin
       earliest = node_drop_cycle + 4;
       latest = node_drop_cycle + 5;
     end
@@ -2387,8 +2432,82 @@ module kalij_dir_tb;
              core_reset_periods, delay, status);
   endtask
 
+  // A CONTROL write of 0 is taken by the node at ring edge r0, r1 or r2 of the reset. rst_n falls 0.1 period after
+  // clk edge e0, and r0 is placed lead_ps before e3, the edge at which the core's reset register rises, so the
+  // node's synchronizer still reads the core out of reset at r1 and r2 reads it in reset. A write taken at r1
+  // raises the last request that the pulse must cover, close to two ring periods after e3. The ring clock is moved
+  // for each trial, and a trial whose edges did not come out where they were placed fails.
+  task automatic core_reset_early_write_trial(int lead_ps, int take_edge);
+    int id;
+    bit [31:0] data;
+    bit [1:0] status;
+    longint clock_ps = picoseconds(period_ns);
+    longint ring_ps = picoseconds(ring_period_ns);
+    longint taken_ps;
+    int taken_edge = -1;
+    longint lead_edges;
+    realtime first_edge;
+    realtime ring_edge;
+    realtime fall_edge = -1;
+    realtime third_edge = -1;
+    realtime fall_time;
+    realtime write_taken_time;
+    ring_idle();
+    foreach (socket_pool[i]) socket_hold[socket_pool[i]] = 1'b1;
+    cycles(300);
+
+    // EDGE PLACEMENT
+    lead_edges = 5 * ring_ps / clock_ps + 1;
+    @(posedge clk);
+    first_edge = $realtime + lead_edges * clock_ps / 1000.0;
+    ring_edge = first_edge + (3 * clock_ps - lead_ps) / 1000.0;
+    ring_clock_align(ring_edge);
+    node_taken_time = -1;
+
+    // WRITE AND RESET
+    fork
+      begin
+        wait_until(ring_edge + (take_edge - 1.5) * ring_period_ns);
+        id = ring_post(RING_WRITE, REG_CONTROL, 0);
+        wait (node_taken_time >= 0);
+        write_taken_time = node_taken_time;
+      end
+      begin
+        wait_until(first_edge - period_ns / 2);
+        @(posedge clk);
+        fall_edge = $realtime;
+        #(period_ns * 0.1);
+        fall_time = $realtime;
+        core_reset_fall();
+        cycles(3);
+        third_edge = $realtime;
+        cycles(2);
+        if (!ack0_valid) ack_raw(0, 9, 2, 14'h0123);
+      end
+    join
+    wait_until(fall_time + core_reset_periods * period_ns);
+    core_reset_release(1'b1, 1'b1);
+    ring_collect(id, RING_WRITE, REG_CONTROL, data, status);
+
+    // OUTCOME
+    taken_ps = picoseconds(write_taken_time - ring_edge);
+    if (taken_ps >= 0 && taken_ps % ring_ps == 0) taken_edge = int'(taken_ps / ring_ps);
+    checks++;
+    if (picoseconds(fall_edge - first_edge) != 0 || picoseconds(third_edge - ring_edge) != lead_ps ||
+        taken_edge != take_edge)
+      fail($sformatf("write meant for r%0d at a lead of %0d ps: e0 %0d ps off, e3 %0d ps after r0, taken %0d ps after r0",
+                     take_edge, lead_ps, picoseconds(fall_edge - first_edge), picoseconds(third_edge - ring_edge),
+                     taken_ps));
+    expect_true(status <= 1, $sformatf("status %0d of a CONTROL write taken at r%0d", status, take_edge));
+    $display("core reset of %0d periods, ring_clk %0.2f ns, r0 %0d ps before e3: write taken at r%0d, status %0d",
+             core_reset_periods, ring_period_ns, lead_ps, taken_edge, status);
+  endtask
+
   task automatic test_core_reset_min();
     int delays[7] = '{0, 4, 6, 8, 12, 16, 24};
+    real ring_periods[2] = '{10.0, 10.55};
+    int leads[5] = '{1, 2, 3, 300, 1100};
+    real nominal_ring_ns = ring_period_ns;
     setup_random_pools();
     ack_latency_min = 3;
     ack_latency_max = 30;
@@ -2398,6 +2517,16 @@ module kalij_dir_tb;
       cycles(500);
       core_reset_min_trial(delays[i]);
     end
+
+    // writes taken early in the reset, at the nominal and the slowest ring clock
+    foreach (ring_periods[p]) begin
+      ring_idle();
+      ring_period_ns = ring_periods[p];
+      foreach (leads[i])
+        for (int take_edge = 0; take_edge < 3; take_edge++) core_reset_early_write_trial(leads[i], take_edge);
+    end
+    ring_idle();
+    ring_period_ns = nominal_ring_ns;
     drain_and_check_registers();
   endtask
 
@@ -2412,7 +2541,7 @@ module kalij_dir_tb;
     #(offset_ns);
     fall_time = $realtime;
     ring_reset_fall();
-    #(fall_time + (ring_reset_periods > 0 ? ring_reset_periods * 10.0 : 3.0) - $realtime);
+    #(fall_time + (ring_reset_periods > 0 ? ring_reset_periods * ring_period_ns : 3.0) - $realtime);
     ring_reset_release();
     for (int waited = 0; ring_in_ready !== 1'b0 && waited < 8; waited++) @(posedge ring_clk);
     ring_queue.push_back(random_ring_packet());
@@ -2426,7 +2555,7 @@ module kalij_dir_tb;
     ring_idle();
     check_register(REG_ECC_INJECT);
     $display("ring reset of %0d periods from %0.1f ns after the edge: low from edge %0d, ring_in_ready high from edge %0d",
-             ring_reset_periods, 5.0 + offset_ns, ring_fall_edge, first_ring_ready_cycle - 1 - ring_release_cycle);
+             ring_reset_periods, high_phase_ps(ring_period_ns) / 1000.0 + offset_ns, ring_fall_edge, first_ring_ready_cycle - 1 - ring_release_cycle);
   endtask
 
   task automatic test_ring_reset_min();
@@ -3536,14 +3665,16 @@ module kalij_dir_tb;
   int handshake_held = 0;
   realtime handshake_ns = 0;
 
+  // Waits are whole picoseconds, because Verilator misorders a wake-up that falls between two time steps
   task automatic wait_until(realtime when);
-    if (when > $realtime) #(when - $realtime);
+    longint ahead_ps = picoseconds(when) - picoseconds($realtime);
+    if (ahead_ps > 0) #(ahead_ps / 1000.0);
   endtask
 
   task automatic take_access(bit [1:0] kind, output int id, output realtime take_time);
     id = ring_post(kind, REG_CONTROL, 0);
     do @(negedge ring_clk); while (!(ring_in_valid && ring_in_ready && ring_current_id == id));
-    take_time = $realtime + 5.0;
+    take_time = $realtime + (picoseconds(ring_period_ns) - high_phase_ps(ring_period_ns)) / 1000.0;
   endtask
 
   // A request and a stray ack on each channel wait in core reset, to be taken in the first ready cycle
@@ -3578,7 +3709,7 @@ module kalij_dir_tb;
     take_access(RING_READ, id, take_time);
     ring_collect(id, RING_READ, REG_CONTROL, data, status);
     expect_equal(status, 0, "status of a CONTROL read outside reset");
-    handshake_ns = (node_answer_cycle - node_taken_cycle) * period_ns + 10.0;
+    handshake_ns = (node_answer_cycle - node_taken_cycle) * period_ns + ring_period_ns;
     $display("register handshake: answer put out %0d core cycles after the node took the access", 
              node_answer_cycle - node_taken_cycle);
   endtask
@@ -3611,7 +3742,7 @@ module kalij_dir_tb;
   endtask
 
   task automatic test_core_reset_handshake();
-    int pulses[4] = '{20, 24, 29, 38};
+    int pulses[4] = '{core_reset_periods, 24, 29, 38};
     use_sockets(0, 31);
     measure_handshake();
     foreach (pulses[p]) begin
@@ -3677,7 +3808,7 @@ module kalij_dir_tb;
     wait_until(take_time + offset_ns);
     fall_time = $realtime;
     core_reset_fall(1'b1);
-    #(take_time + 21.0 - $realtime);
+    #(take_time + 2 * ring_period_ns + 1.0 - $realtime);
     ring_clock_stop = 1'b1;
     edges = ring_cycle;
     out = ring_out_data;
@@ -3710,9 +3841,9 @@ module kalij_dir_tb;
   task automatic test_core_reset_ring_clock();
     real offsets[6] = '{0.3, 1.5, 2.8, 5.5, 8.0, 11.5};
     use_sockets(0, 31);
-    ring_clock_stopped_at_rest(20);
+    ring_clock_stopped_at_rest(core_reset_periods);
     ring_clock_stopped_at_rest(38);
-    foreach (offsets[i]) ring_clock_stopped_held(offsets[i], i % 2 == 0 ? 20 : 38);
+    foreach (offsets[i]) ring_clock_stopped_held(offsets[i], i % 2 == 0 ? core_reset_periods : 38);
     expect_true(ring_stop_held > 0, "ring_clk stopped with the node's request held");
     drain_and_check_registers();
   endtask
@@ -3768,9 +3899,9 @@ module kalij_dir_tb;
     use_sockets(0, 31);
     ring_reset_in_core_reset(38, 2.0, 30.0);
     ring_reset_in_core_reset(29, 1.0, 26.0);
-    ring_reset_in_core_reset(20, 2.0, 60.0);
-    ring_reset_in_core_reset(20, 10.0, 35.0);
-    ring_reset_in_core_reset(20, 19.0, 45.0);
+    ring_reset_in_core_reset(core_reset_periods, 2.0, 60.0);
+    ring_reset_in_core_reset(core_reset_periods, 10.0, 35.0);
+    ring_reset_in_core_reset(core_reset_periods, 19.0, 45.0);
     drain_and_check_registers();
   endtask
 
@@ -3795,7 +3926,7 @@ module kalij_dir_tb;
     first_fall_cycle = reset_fall_cycle;
     cycles(6);
     offer_in_reset();
-    wait_until(fall_time + 20 * period_ns);
+    wait_until(fall_time + core_reset_periods * period_ns);
     release_rst_n();
     cycles(gap);
     #(period_ns * 0.3);
@@ -3805,7 +3936,7 @@ module kalij_dir_tb;
     cycles(6);
     if (!ack0_valid) ack_raw(0, 17, 9, 14'h0ABC);
     if (!ack1_valid) ack_raw(1, 17, 9, 14'h0ABC);
-    wait_until(fall_time + 20 * period_ns);
+    wait_until(fall_time + core_reset_periods * period_ns);
     core_reset_release(1'b1, 1'b0);
     check_answer(id, 1'b1, offset_ns, first_fall_cycle, what, status);
     $display("%s: status %0d, readies up at edge %0d after the second release", what, status, last_rise_from_release);
