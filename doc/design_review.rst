@@ -60,10 +60,10 @@ run or flow run that covers the finding.
      - ``make model``
    * - DR-7
      - medium
-     - Once evictions with sharers start, each holds a TSB entry for the acknowledgment round trip R, so the rate is at most
-       30 / (13 + R), about 0.14 a cycle at R = 200.
+     - Once evictions with sharers start, each holds a TSB entry for the acknowledgment round trip R, so the rate falls to
+       about 30 / (13 + R), 0.14 a cycle at R = 200.
      - The throughput target is defined on interleaved traffic that needs no back-invalidation, with a fixed acknowledgment
-       latency, and the eviction bound is stated and measured once.
+       latency, and the eviction rate is stated as an estimate and measured once.
      - bench runs ``test=workload`` and ``test=evict``
    * - DR-8
      - medium
@@ -152,10 +152,11 @@ given minimum reset pulse widths, and was worked through the RTL in the same way
        the reset through its own synchronizer too late to drop the write, which lands after the reset and clears the hold
        that the reset set.
      - Fixed in release 1.2 by a functional ECO (specification, Reset-hold ECO). The core stays in reset until its
-       synchronizer of the ring request reads low, and the minimum low time of ``rst_n`` falls from 38 to 20 ``clk``
-       periods, which covers an access that the ring node took just before the reset and had not yet raised. Release
-       1.1 gave 38 periods, with what a shorter pulse does.
-     - bench runs ``test=core_reset_min`` and ``test=ring_reset_min`` at exactly the minimum in mid-traffic; with
-       ``+core_reset_periods=20`` the core run failed on release 1.1 and passes on release 1.2; the reset sweeps of
-       release 1.2 (specification, Verification); sign-off's ``faults`` puts release 1.1's reset back and the bench
-       must fail
+       synchronizer of the ring request reads low, and the minimum low time of ``rst_n`` falls from 38 to 22 ``clk``
+       periods. That covers an access that the ring node took before the reset, and one that it takes in the first two
+       ``ring_clk`` periods of the reset, before its synchronizer reads the core's reset register high, for ``ring_clk``
+       periods up to 10.55 ns. Release 1.1 gave 38 periods, with what a shorter pulse does.
+     - bench runs ``test=core_reset_min`` and ``test=ring_reset_min`` at exactly the minimum in mid-traffic, the core run
+       with writes taken before the fall and in the first two ring periods after it, at ``ring_clk`` periods of 10 and
+       10.55 ns; with ``+core_reset_periods=20`` the core run fails; the reset sweeps of release 1.2 (specification,
+       Verification); sign-off's ``faults`` puts release 1.1's reset back and the bench must fail

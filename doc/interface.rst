@@ -32,7 +32,7 @@ ring reset are on ``clk``.
    * - ``ring_clk``
      - in
      - 1
-     - ring clock, 10 ns (100 MHz), asynchronous to ``clk``
+     - ring clock, 10 ns (100 MHz), asynchronous to ``clk``; at most 10.55 ns (see Resets)
    * - ``ring_rst_n``
      - in
      - 1
@@ -222,8 +222,8 @@ Memory command (``mem_cmd_data``)
      - Use
    * - 1:0
      - command
-     - 0 Read (memory sends the line to the socket's buffer), 1 Write (memory takes the dirty line from the socket's buffer);
-       2 and 3 are never sent
+     - 0 Read (memory sends the line to the data buffer named in ``buffer``), 1 Write (memory takes the dirty line from
+       that buffer); 2 and 3 are never sent
    * - 31:2
      - line
      - the request's line
@@ -239,6 +239,10 @@ Memory command (``mem_cmd_data``)
    * - 63:57
      - check
      - lane parity over bits 56:0, seven lanes
+
+The data buffer named in a memory command stays valid until memory has taken the command. The response to the socket may
+arrive before that, because the two leave on independent outputs (a WbAck reaches the socket first while ``mem_cmd_ready``
+holds its Write back).
 
 Snoop (``snp0_data``, ``snp1_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,7 +504,8 @@ Requests that are answered with Nack change nothing and send nothing else:
      - 2, no way
 
 A check error takes precedence. The Nack goes to the socket, tag and other fields as received, even when the check failed.
-Every Nack with status bit 0 or 1 counts in REQ_ERR_COUNT.
+Every Nack with status bit 0 or 1 counts in REQ_ERR_COUNT. A request with a check or format error is not looked up, so it
+counts no ECC error and its Nack never has status bit 3.
 
 Allocation and eviction
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,15 +534,18 @@ field names the entry, and an acknowledgment decrements that entry's counter.
 - Two acknowledgments in one cycle to one entry are both counted.
 - An acknowledgment for an entry that is not waiting for acknowledgments (free, still in the pipeline, or with its counter
   at zero and its completion waiting for queue room), or whose line bits differ from the entry's, is dropped and logged as a
-  protocol error. Nothing else changes.
+  protocol error. Nothing else changes. An acknowledgment for an entry that is not waiting is logged as kind 0, whatever
+  its line bits.
 - Where two acknowledgments in one cycle would take a counter below zero, the one on ``ack0`` is counted and the one on
   ``ack1`` is dropped and logged.
 - When an entry's counter reaches zero, its completion (response, and memory command where the table has one) is queued as
-  soon as the response and memory command queues have room, and the entry is freed. An eviction entry sends nothing.
+  soon as the queues that it uses have room, and the entry is freed. A completion without a memory command needs room in the
+  response queue only. An eviction entry sends nothing.
 - Requests in the pipeline have first claim on queue room, so a steady request stream could hold a completion off for as
   long as it lasts. Once completions have waited 16 cycles in a row with none queued, no request issues until one of them
-  has been queued. Completions leave lowest entry first, so with ``W`` waiting, the last is queued within ``W`` times 16
-  cycles plus the time the queues need to drain the requests issued ahead of it. A completion that needs a memory command
+  has been queued. Completions leave lowest entry first among those that can be queued, so with ``W`` waiting and the
+  queues they use draining, the last is queued within ``W`` times 16 cycles plus the time the queues need to drain the
+  requests issued ahead of it. A completion that needs a memory command
   stops issue for as long as ``mem_cmd_ready`` holds the memory command queue full.
 
 Error checking of the directory
@@ -554,7 +562,10 @@ With bit 6 set the error is correctable (one bit, at the position that bits 5:0 
 0). With bit 6 clear and bits 5:0 not zero the error is uncorrectable.
 
 - A correctable error is corrected on every read and counted. The corrected value is used and, where the row is written, is
-  written back with fresh check bits.
+  written back with fresh check bits. Every request that is served writes its row, except an Upgrade by the owner and a
+  WbDirty or EvictClean from a socket that is not listed. These, and a request answered with Nack, write nothing, so a
+  correctable error beside such a line is counted again at every such lookup, and an injection waits for a request that
+  writes the row.
 - A way with an uncorrectable error is never matched and never chosen as a victim. Where the other way of its SRAM row is
   written, it is written back exactly as it was read, so the error stays detectable. The response of a request whose set held
   such a way has status bit 3 set.
@@ -563,14 +574,16 @@ With bit 6 set the error is correctable (one bit, at the position that bits 5:0 
 
 Error injection (ECC_INJECT) flips two bit positions of one way's 64-bit code word at the next directory write of the
 selected bank whose SRAM row holds that way, whether that way is the one updated or its partner. Equal positions flip one
-bit. The arm bit clears when the flip is applied.
+bit. The arm bit clears when the flip is applied. A bank number of ``NUM_BANKS`` or more is never applied, and the arm bit
+stays set.
 
 Registers
 ---------
 
 Registers are 32 bits wide and sit in the core clock domain. Bits not listed read 0 and ignore writes. A write to a counter
 or a log clears it, whatever the data. Core reset sets every register to 0, except ID and CONTROL.hold, which is set to 1. A read or write that reaches the block
-while the core is in reset is answered with status 1 and data 0. An address not listed is answered with status 2.
+while the core is in reset is answered with status 1 and data 0, whatever its address. An address not listed is answered
+with status 2. A write to ID or STATUS is answered with status 0 and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +603,8 @@ while the core is in reset is answered with status 1 and data 0. An address not 
    * - 0x02
      - STATUS
      - read
-     - bit 0 directory initialized, 6:1 TSB entries in use, bit 7 pipeline and queues empty
+     - bit 0 directory initialized, 6:1 TSB entries allocated (an entry reserved for a possible victim is not counted),
+       bit 7 no request in the block (request input register, pipeline, TSB and queues empty)
    * - 0x03
      - ECC_INJECT
      - read, write
@@ -625,7 +639,9 @@ while the core is in reset is answered with status 1 and data 0. An address not 
      - read, write clears
      - 15:0 requests answered with a check or format error, saturating
 
-A log keeps its first event. A later event while it is valid sets the overflow bit and changes nothing else.
+A log keeps its first event. A later event while it is valid sets the overflow bit and changes nothing else. Where both
+acknowledgments of one cycle are dropped, PROTO_LOG keeps the one on ``ack0`` and sets the overflow bit, and PROTO_COUNT
+counts both.
 
 Ordering and shared resources
 -----------------------------
@@ -651,7 +667,9 @@ Requests issue in the order in which they were accepted. A request that must wai
    * - all four ways of the set busy
      - issue waits until one is freed
    * - an output held not ready
-     - its queue fills, issue waits once its credits are used, and nothing is lost; the other outputs drain what they hold
+     - its queue fills, issue waits once its credits are used, and nothing is lost; the other outputs drain what they hold.
+       The snoop channels drain independently: with one held, the other still sends its snoops of every queued
+       invalidation set
    * - responses to different lines
      - those sent at once leave in acceptance order; a completion leaves when its last acknowledgment is counted, so the
        order between lines is free; the same holds for memory commands
@@ -688,10 +706,10 @@ least and every effect listed in this section takes place.
      - Minimum low time
      - Shorter pulse
    * - ``rst_n``
-     - 20 periods of ``clk`` (22.2 ns)
-     - From two to 19 periods the core domain is reset completely. A register access that the ring node took shortly
-       before ``rst_n`` fell and had not yet passed to the handshake may then reach the core after the reset, and is
-       carried out with status 0. Under two periods the pulse may be missed entirely.
+     - 22 periods of ``clk`` (24.4 ns)
+     - From two to 21 periods the core domain is reset completely, but a register write that the ring node took shortly
+       before ``rst_n`` fell or in the first two ``ring_clk`` periods of the reset can be carried out after the reset,
+       and be answered with status 0 or 1. Under two periods the pulse may be missed entirely.
    * - ``ring_rst_n``
      - two periods of ``ring_clk`` (20 ns)
      - may be missed entirely
@@ -701,12 +719,24 @@ is reset for as many cycles as the synchronizer saw the pin low, and one cycle c
 
 The core does not leave reset while the ring node's handshake request is high. After ``rst_n`` is released, the core stays
 in reset for as long as its synchronizer of the request reads high. The node sees the core reset through a synchronizer
-on ``ring_clk`` and answers the access that it holds with status 1, so the request falls. The readies then rise at the
-fourth or fifth rising edge of ``clk`` after the request falls, as they do after ``rst_n`` is released. An access whose request the core has seen while in
-reset is therefore never carried out. The core's 20 periods cover an access that the node took just before ``rst_n``
-fell: the node raises its request at most two ``ring_clk`` periods after taking it, when the previous access's
-acknowledge has settled, and the core must still be in reset when that request has passed the core's synchronizer.
-That is 20 ns and one ``clk`` period, or 19 periods, and one more where the first stage resolves late.
+on ``ring_clk`` and answers the access that it holds with status 1, so the request falls. The node drops its request one
+``ring_clk`` edge before it offers its answer on ``ring_out`` (later when ``ring_out`` is full). The readies then rise at
+the fourth or fifth rising edge of ``clk`` after the request falls, as they do after ``rst_n`` is released. An access whose
+request the core has seen while in reset is therefore never carried out. An access that the node takes once its
+synchronizer reads the core reset raises no request. Its answer, with status 1, is offered from the second ``ring_clk``
+edge after the take, and the readies rise as they do after the release.
+
+The minimum low time of ``rst_n`` makes the core see every request that the node raises during the reset. The node starts
+a handshake at a ``ring_clk`` edge only while its synchronizer still reads the core's reset register low. That register
+rises at the third rising edge of ``clk`` after ``rst_n`` falls, and the synchronizer reads it high two ``ring_clk`` edges
+later, so the last request rises less than two ``ring_clk`` periods after the register, before ``clk`` edge
+``3 + 2 T_ring / T_clk``. The core's synchronizer of the request reads it high at the second ``clk`` edge after that, or the
+third where its first stage resolves late, which is edge ``ceil(2 T_ring / T_clk) + 5`` at the latest. The pin
+synchronizer reads the release of a pulse of ``N`` periods at edge ``N + 2``, and the core leaves reset at the next edge
+unless the request reads high by then. Hence ``N >= ceil(2 T_ring / T_clk) + 3``, which is 22 periods at a ``ring_clk`` of
+10 ns. The same 22 periods hold for ``ring_clk`` periods up to 10.55 ns (two of them no longer than 19 ``clk`` periods),
+the slowest ``ring_clk`` that the block allows. An access that the node took before ``rst_n`` fell raises its request
+at most two ``ring_clk`` periods after the take, so it is covered as well.
 
 Core reset (``rst_n`` low):
 
@@ -721,9 +751,11 @@ Core reset (``rst_n`` low):
   issues until CONTROL.hold is written to 0 over the ring.
 - The ring node keeps running. Ring reads and writes of registers during the core reset are answered with status 1.
   A write that the core took before the reset was carried out before it, and may be answered with status 0 or 1.
-- ``ring_clk`` must run while the core leaves reset if a ring access may be in the handshake. With ``ring_clk`` stopped
-  and the node's request high, the core stays in reset until ``ring_clk`` runs again and the node drops the request.
-  With the request low, a core reset does not depend on ``ring_clk``.
+- ``ring_clk`` must run from the fall of ``rst_n`` until the core has left reset whenever the ring node may hold a
+  register access that it has taken and not yet answered. With ``ring_clk`` stopped and the node's request high, the core
+  stays in reset until ``ring_clk`` runs again and the node drops the request. An access that the node has taken and not
+  yet raised when ``ring_clk`` stops is carried out with status 0 once ``ring_clk`` runs again, after the core has left
+  reset, and clears the hold that the reset set. With no access held, a core reset does not depend on ``ring_clk``.
 - A ring reset during a core reset clears the node's request, and the core then leaves reset as soon as ``rst_n`` has
   been released and its synchronizer reads the request low.
 - Acknowledgments that arrive after the reset find no entry waiting, and are dropped and logged as protocol errors.
@@ -743,17 +775,21 @@ Ring reset (``ring_rst_n`` low):
 - ``ring_in_ready`` and ``ring_out_valid`` fall at the third or fourth rising edge of ``ring_clk`` after ``ring_rst_n``
   falls, and stay low until the ring node has left reset. A packet that was offered on ``ring_out`` and not taken before then is
   lost.
-- The ring node and its side of the register handshake are reset, and a ring request in progress is lost. The core keeps
-  running, and registers keep their values.
+- The ring node and its side of the register handshake are reset, and a ring request in progress is lost. An access lost
+  this way may already have been carried out. The core keeps running, and registers keep their values.
 
 The first transfer after a reset ends is accepted normally: a request offered in the first cycle in which ``req_ready`` is
 high is served once CONTROL.hold is 0, and an acknowledgment in the first cycle of ``ack0_ready`` or a ring packet in the
 first cycle of ``ring_in_ready`` is taken.
 
-Throughput
-----------
+Latency and throughput
+----------------------
+
+A response or memory command that is sent at once is offered from the eighth rising edge of ``clk`` after its request's
+transfer, and with its ready high is taken at the ninth. This holds for every kind of immediate response and memory
+command, where the request issues without waiting.
 
 On interleaved traffic (one request a cycle on consecutive lines, with no request that needs snoops and every output ready)
 the block accepts one request every cycle. A request that evicts a line with sharers holds TSB entries for about 13 cycles
-plus the acknowledgment round trip ``R``, so under such traffic the rate is bounded by about ``30 / (13 + R)`` requests a
-cycle.
+plus the acknowledgment round trip ``R``, so under such traffic the rate is about ``30 / (13 + R)`` requests a cycle. This
+is an estimate and not a bound. Issue can keep all 32 entries in use, so the measured rate can lie above it.

@@ -159,7 +159,8 @@ to edge 7), well under the 30 that issue allows. The queues need 6 reserved slot
 are enough when every output is ready.
 
 A request that evicts a line with sharers holds about 13 entry-cycles and the victim's entry for the acknowledgment round trip
-``R`` as well, so under such traffic the rate is bounded by ``30 / (13 + R)`` requests a cycle, about 0.14 at ``R`` = 200.
+``R`` as well, so under such traffic the rate is about ``30 / (13 + R)`` requests a cycle, 0.14 at ``R`` = 200. This is an
+estimate and not a bound, because issue can keep all 32 entries in use, so the measured rate can lie above it.
 
 Protocol
 --------
@@ -285,8 +286,9 @@ Later RTL changes need a reason from a report, a review or a failing test, and e
      - The core stays in reset after ``rst_n`` is released while its synchronizer of the ring node's handshake request
        reads high, and the ring node watches the core's reset register instead of the synchronized pin.
      - DR-17. A CONTROL write of 0 that the ring node held in its handshake could land after a core reset of less than
-       38 periods and clear the hold that the reset set. ``test=core_reset_min`` with ``+core_reset_periods=20``
-       failed on release 1.1 and passes with the change (section Reset-hold ECO).
+       38 periods and clear the hold that the reset set. With ``+core_reset_periods=20``, the trials of
+       ``test=core_reset_min`` whose write was taken before the reset failed on release 1.1 and pass with the change
+       (section Reset-hold ECO).
 
 Power grid
 ~~~~~~~~~~
@@ -385,12 +387,13 @@ counted, since it keeps its place. ``make eco-changes`` writes the list and chec
 Reset-hold ECO
 --------------
 
-Release 1.2 lowers the minimum low time of ``rst_n`` from 38 to 20 periods (DR-17) by a functional ECO on release 1.1's
+Release 1.2 lowers the minimum low time of ``rst_n`` from 38 to 22 periods (DR-17) by a functional ECO on release 1.1's
 routed databases. The RTL in ``rtl/`` stays release 1.1's, so that ``make`` still rebuilds release 1.1's routed base from
 it without the repository's history, and the change is ``eco/reset_hold.patch``, which ``make reset-hold-rtl`` applies to
 a copy in ``build/reset_hold/rtl``. Every function check, and sign-off's ``rtl`` and ``equiv`` checks, run on that copy
-and on its synthesis. The 20 periods are set by the ring node, which raises the request of an access that it took just
-before the reset up to two ``ring_clk`` periods later (interface document, Resets). Removing that part too would need the
+and on its synthesis. The 22 periods are set by the ring node, which starts handshakes until its synchronizer reads the
+core's reset register high, and so can raise a request up to two ``ring_clk`` periods after that register rises, three
+``clk`` periods after the fall (interface document, Resets). Removing that part too would need the
 ring node's view of the core reset brought back into the core, a new crossing with two flip-flops, which this ECO does
 not take on.
 
@@ -459,25 +462,29 @@ may chain several tests, each later one starting from a core reset:
        snoop one sharer has left and while the stream is still taken, so that an acknowledgment count is on its way to
        the TSB when the logic enters reset; then evictions into TSB entries 5, 9 and 14 before each has been the lowest
        free entry, with the stray acknowledgment swept as in ``test=early_victim_ack``. The sweep runs with the
-       minimum pulse of 20 ``clk`` periods and again with two periods, the shortest that resets the core domain
+       minimum pulse of 22 ``clk`` periods and again with two periods, the shortest that resets the core domain
        completely. A trial fails unless the stream was taken at every edge until ``req_ready`` fell, the ring stayed
        at rest, and the entries below the target were still waiting when the eviction's snoop left
    * - ``test=inject_race``
      - an ECC_INJECT write swept over 64 cycles across a flip of the previous value, so that each lands either before
        the flip or after it and neither flip is lost or applied twice
    * - ``test=evict``
-     - the rate under evictions with sharers against ``30 / (13 + R)``
+     - the rate under evictions with sharers against the estimate ``30 / (13 + R)``, which it must not exceed by more
+       than 5% nor fall below by half
    * - ``test=core_reset``, ``test=ring_reset``
      - DR-8: each reset alone in mid-traffic, readies falling at the third or fourth edge, nothing taken in reset, a
        transfer in the first ready cycle, TSB entries and ring requests cleared, ``CONTROL.hold`` set by core reset
    * - ``test=core_reset_min``, ``test=ring_reset_min``
-     - each reset alone in mid-traffic for exactly its minimum time in the interface document (20 and two periods),
-       a request and an acknowledgment, or a ring packet, offered at the release and taken in the first ready cycle;
-       for the core, a CONTROL write still in the ring handshake at each of seven points, which must leave the hold
-       set. With ``+core_reset_periods=20`` this run failed on release 1.1
+     - each reset alone in mid-traffic for exactly its minimum time in the interface document (22 and two periods),
+       a request and an acknowledgment, or a ring packet, offered at the release and taken in the first ready cycle.
+       For the core, a CONTROL write of 0 must leave the hold set in every trial: one still in the ring handshake at
+       each of seven points when ``rst_n`` falls, and one that the node takes at the first, second or third ring edge
+       of the reset, the first placed 1, 2, 3, 300 and 1,100 ps before the core's reset register rises, with
+       ``ring_clk`` at 10 ns and at 10.55 ns (30 trials). Each of these trials places the ring clock's edges against
+       ``clk`` and fails if they did not come out as placed. With ``+core_reset_periods=20`` this run fails
    * - ``test=core_reset_handshake`` (after ``core_reset_min``)
      - DR-17 at every phase of a held access: a CONTROL write of 0 and a CONTROL read taken by the ring node, with
-       ``rst_n`` falling from 3 ns before the take to about 12 ns after the answer in 1.9 ns steps, for pulses of 20,
+       ``rst_n`` falling from 3 ns before the take to about 12 ns after the answer in 1.9 ns steps, for pulses of 22,
        24, 29 and 38 periods (316 trials). The hold must read 1 after every reset, a status must be 0 or 1, 1 where
        ``rst_n`` fell within 3 ns of the take, and a read answered with status 0 must return the value from before
        the reset. Both answers must occur for reads and writes, and at least one reset must be held open by the
@@ -490,8 +497,8 @@ may chain several tests, each later one starting from a core reset:
      - ``ring_rst_n`` asserted inside a core reset and released before and after ``rst_n`` (five cases): the core
        leaves reset, ``ring_in_ready`` returns, any answer has status 1 and the hold reads 1
    * - ``test=core_reset_twice``
-     - a held write of 0, then a second 20-period reset falling 1 to 30 edges after the first is released (18 trials),
-       some of them inside the first one's extension; the hold must read 1 after both
+     - a held write of 0 and a 22-period reset, then a second one falling 1 to 30 edges after the first is released
+       (18 trials), some of them inside the first one's extension; the hold must read 1 after both
    * - ``test=core_reset_acks`` (after ``core_reset``)
      - DR-14: an acknowledgment delayed across a core reset is dropped and logged while ``CONTROL.hold`` is 1, and nothing
        issues until the hold is cleared
@@ -544,12 +551,13 @@ there (``test=core_reset,core_reset_acks,early_victim_ack,stale_count_victim``).
 
 One mutant is caught at a single point only. A TSB counter that leaves reset with the protocol stage's count (drawn on
 entry 9) is caught by ``test=stale_count_victim`` with the two-period pulse, entry 9 and the copy of the acknowledgment
-taken 7 cycles after the miss, and at no other point of that sweep. With the 20-period pulse it behaves as the design,
+taken 7 cycles after the miss, and at no other point of that sweep. With the 22-period pulse it behaves as the design,
 because the protocol stage's count is zero after about four cycles of reset, and the stale count matters only when the
 copy arrives in the one cycle between the eviction taking the entry and its count being loaded.
 
-Known gaps of the bench: random traffic never sends a miss that needs a victim into a set with a busy way (only directed
-cases do), data values are checked as ordering (a read's memory command leaves after the acknowledgment of the dirty copy),
+The simulation has no metastability, so the ``clk`` period that the core reset's minimum adds for a late synchronizer is
+not exercised, and ``test=core_reset_min`` passes at 21 periods as well. Other known gaps of the bench: random traffic
+never sends a miss that needs a victim into a set with a busy way (only directed cases do), data values are checked as ordering (a read's memory command leaves after the acknowledgment of the dirty copy),
 and the "served at once" checks after a reset are latency bounds of 40 cycles. Outputs in the few cycles before the readies
 fall are tolerated, not predicted. Random traffic never reaches a GntUpgrade for a dropped copy (only ``snoop_order``
 does), and it still sends RdExcl from a socket that holds a shared copy, which the interface now rules out for sockets but

@@ -18,8 +18,8 @@ minimum pulse width (DR-17).
 
 Release 1.2 delivers both revisions with the DR-17 fix, made by a functional ECO on release 1.1's routed databases
 (`runs/release_1_2.rst`). The core now stays in reset while the ring node holds a register access in its handshake, and
-the minimum low time of `rst_n` falls from 38 to 20 `clk` periods. One `make signoff SIGNOFF_ARGS=--record` at 837854e
-passed every step: SIGNOFF PASS for both configurations (31 checks each, `faults` and `rebuilt` among them) and every
+the minimum low time of `rst_n` falls from 38 to 22 `clk` periods, for a `ring_clk` period of at most 10.55 ns. One
+`make signoff SIGNOFF_ARGS=--record` at 837854e passed every step: SIGNOFF PASS for both configurations (31 checks each, `faults` and `rebuilt` among them) and every
 one of our own checks on both revisions. The release runs with `--release` at 6baaaf8 then gave SIGNOFF PASS for both
 (32 checks each, the record's 17 figures matched). That `make signoff` reused the base's and both ECO stages' databases
 from the build folder, whose content stamps were unchanged; it has not run from an empty build folder for release 1.2
@@ -44,15 +44,19 @@ a box of 399.168 x 190.080 um with an L core of 54,379 um2, at 52% utilization s
 
 Both columns come from the `--release` runs of `kalij_dir` and `kalij_dir_eco` at commit 6baaaf8 on release 1.2's
 databases, and the own checks' figures of both columns from the `make signoff` steps at 837854e on the same databases
-(`runs/release_1_2.rst`).
+(`runs/release_1_2.rst`). Since then the documents and the bench have changed, and the design has not: the core reset's
+minimum was derived again (22 periods, `runs/core_reset_minimum.rst`), and `test=core_reset_min` was extended. The
+bench, coverage and mutant figures below come from `make function` at a39c012, and sign-off's `faults` passed there
+with the new fault. Sign-off's netlist simulations (`gatesim`) have not run with the extended bench, because they need
+the flow's databases, which this machine has not rebuilt.
 
 | Target | Limit | Base | Revised floorplan | Where |
 |---|---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | SIGNOFF PASS with `--release` (32 passed; `faults`, `rebuilt` and `record` pass) | SIGNOFF PASS with `--release` (32 passed; `faults`, `rebuilt` and `record` pass) | `signoff run` |
 | Signed off (command and our own checks) | both revisions | yes | yes | |
 | Throughput on interleaved traffic | at least 1000 requests per kilocycle | 1000 | 1000 | bench run `test=workload` |
-| Rate under evictions with sharers | bound 30 / (13 + R) | 390 per kilocycle at R = 60 cycles (bound 411) | 390 | bench run `test=evict` |
-| Core reset, minimum low time | the interface's 20 periods (38 in release 1.1) | `test=core_reset_min` passes at 20 periods (failed on release 1.1) and the four reset tests pass; sign-off's `faults` plants release 1.1's reset and the bench fails | the same RTL | sign-off `bench`, `faults` |
+| Rate under evictions with sharers | about 30 / (13 + R), an estimate | 390 per kilocycle at R = 60 cycles (estimate 411) | 390 | bench run `test=evict` |
+| Core reset, minimum low time | the interface's 22 periods (38 in release 1.1) | `test=core_reset_min` passes at 22 periods, with writes that the ring node takes in the first two ring periods of the reset at `ring_clk` periods of 10 and 10.55 ns, and fails at 20 (`runs/core_reset_minimum.rst`); the four reset tests pass; sign-off's `faults` plants release 1.1's reset and the bench fails | the same RTL | sign-off `bench`, `faults` |
 | Coverage | 90% of lines and of branches | 100% and 99.7% (717 of 717 lines, 288 of 289 branches) | the same | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 100% of all, 95% of control (one survivor, shown unobservable in the specification; one more proved equivalent) | the same | sign-off `mutants` |
 | Change list of the reset-hold ECO | at most 4 cells added, none moved or removed, at most 12 nets routed again | 1 cell added (AO21x1), 5 nets routed again, against release 1.1's database | the same 1 cell and 5 nets, with the memory command nets left out | `reset-hold-changes` (with a bad case), `eco-reset-hold-changes` |
@@ -74,15 +78,13 @@ databases, and the own checks' figures of both columns from the `make signoff` s
 
 The open items, each with its figure and reason, are listed in `signoff/pending`. Besides them:
 
-- The minimum core reset pulse is 20 `clk` periods. It covers a register access that the ring node took just before
-  the reset and raises up to two `ring_clk` periods later. Removing it would need the ring node's view of the core reset
-  brought back into the core, a new crossing with two flip-flops, which the ECO does not take on.
-- `ring_clk` must run while the core leaves reset if a register access may be held (interface, Resets). The bench
-  shows both sides of this rule (`test=core_reset_ring_clock`).
-- The reset-handshake tests take the ring node's answer on `ring_out` as the time that the node drops its request.
-  The interface document does not give that timing, so the check of the readies' rising edge after a held access is
-  fitted to the design's behaviour, four `clk` edges after the ring edge before the answer.
-- `test=stale_count_victim` sweeps its eviction with the 20-period minimum pulse and again with a two-period pulse,
+- The minimum core reset pulse is 22 `clk` periods, for `ring_clk` periods up to 10.55 ns. It covers a register access
+  that the ring node takes up to two `ring_clk` periods after the core's reset register rises (interface, Resets).
+  Removing it would need the ring node's view of the core reset brought back into the core, a new crossing with two
+  flip-flops, which the ECO does not take on.
+- `ring_clk` must run from the fall of `rst_n` until the core has left reset if a register access may be held
+  (interface, Resets). The bench shows both sides of this rule (`test=core_reset_ring_clock`).
+- `test=stale_count_victim` sweeps its eviction with the 22-period minimum pulse and again with a two-period pulse,
   the shortest that resets the core domain completely. The TSB counter mutant that leaves reset with the protocol
   stage's count is caught at one point of the short sweep only. With the minimum pulse it behaves as the design,
   because that count is zero after about four cycles of reset (specification, bench runs).
