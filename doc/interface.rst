@@ -730,8 +730,8 @@ The minimum low time of ``rst_n`` makes the core see every request that the node
 a handshake at a ``ring_clk`` edge only while its synchronizer still reads the core's reset register low. That register
 rises at the third rising edge of ``clk`` after ``rst_n`` falls, and the synchronizer reads it high two ``ring_clk`` edges
 later, so the last request rises less than two ``ring_clk`` periods after the register, before ``clk`` edge
-``3 + 2 T_ring / T_clk``. The core's synchronizer of the request reads it high at the second ``clk`` edge after that, or the
-third where its first stage resolves late, which is edge ``ceil(2 T_ring / T_clk) + 5`` at the latest. The pin
+``3 + 2 T_ring / T_clk``. The core's synchronizer of the request reads it high at the second ``clk`` edge after the request
+rises, or the third where its first stage resolves late, which is edge ``ceil(2 T_ring / T_clk) + 5`` at the latest. The pin
 synchronizer reads the release of a pulse of ``N`` periods at edge ``N + 2``, and the core leaves reset at the next edge
 unless the request reads high by then. Hence ``N >= ceil(2 T_ring / T_clk) + 3``, which is 22 periods at a ``ring_clk`` of
 10 ns. The same 22 periods hold for ``ring_clk`` periods up to 10.55 ns (two of them no longer than 19 ``clk`` periods),
