@@ -25,13 +25,16 @@ Bench
 taken at r0, r1 or r2. The ring clock is moved before each trial by stretching one of its low phases while the ring is
 idle, so that r0 falls 1, 2, 3, 300 or 1,100 ps before e3, and the trials run with ``ring_clk`` at 10 ns and again at
 10.55 ns. Each trial checks that its edges came out where they were placed and that the write was taken at the
-intended edge, so it cannot pass by missing its phase. Three further changes were needed:
+intended edge, so it cannot pass by missing its phase. Further changes were needed:
 
 - The bench's ``clk`` toggled every half period, which at a 1 ps resolution made a period of 1.112 ns (sign-off's bench
   item: "period_ns is 1.111; the runs applied 1.112 ns"). At 1.112 ns two ring periods of 10 ns are under 18 ``clk``
   periods, and the case above cannot occur. Both clocks are now built from whole picoseconds, with exactly the periods
-  asked for, and the bench's waits are rounded to whole picoseconds, because Verilator stopped with "Encountered process
-  that should've been resumed at an earlier simulation time" on a wait that ended between two time steps.
+  asked for. A first version of the ring clock's generator set its phase in a declaration, which runs once, so each
+  stretch carried into later phases until one went negative, and Verilator stopped with "Encountered process that
+  should've been resumed at an earlier simulation time". The phase is now set on every half period.
+- Each trial finds the edge at which its own write was taken from the packet's identifier, and fails if the write was
+  not taken within six ring edges of being offered.
 - An access that the node takes once it sees the reset raises no request, and its answer is offered from the second
   ring edge after the take. The bench read that answer as the end of a held request and expected the readies to wait for it. It now counts a
   request as held only where the answer was offered three or more ring edges after the take, as the interface gives.
@@ -52,11 +55,11 @@ Results
    ERROR cycle 11010: register 0x1: expected 0x1, seen 0x0
    core reset of 20 periods, ring_clk 10.00 ns, r0 1 ps before e3: write taken at r1, status 1
    ...
-   CHECKS 108297 ERRORS 28
+   CHECKS 108586 ERRORS 28
    BENCH FAIL
 
-With ``+core_reset_periods=21`` and with the default of 22 the run passes (``CHECKS 106289 ERRORS 0`` and ``CHECKS
-106434 ERRORS 0``, BENCH PASS). The simulation has no metastability, so the period that the derivation adds for a late
+With ``+core_reset_periods=21`` and with the default of 22 the run passes (``CHECKS 106575 ERRORS 0`` and ``CHECKS
+106602 ERRORS 0``, BENCH PASS). The simulation has no metastability, so the period that the derivation adds for a late
 synchronizer does not show.
 
 .. list-table::
@@ -83,6 +86,11 @@ Every failing trial answers the write with status 1 and leaves CONTROL.hold at 0
 a request while the hold should still be 1, and the readies rise at the fourth edge after the release while the node's
 request was still open. The sign-off configurations gained a fault that sets the bench's pulse to 20 periods
 (``tests/cases/reset_hold/core_reset_20_periods.patch``), which must fail the bench.
+
+Other tests still reset the core for less than 22 periods with the ring at rest (the quiet reset between tests and
+those of ``reset_full_tsb`` and ``test=core_reset_acks`` about 20.9 periods, ``core_reset_at_phase`` about 17, one reset
+of the snoop back-pressure case about 4, and ``stale_count_victim``'s two-period sweep). With no register access in
+flight, the interface defines such a pulse as a complete reset, so they were left as they are.
 
 With the whole bench at 22 periods, sign-off's bench, coverage and mutant checks were run on the changed RTL
 (``make function``); the figures are in the README. Not run: sign-off's netlist simulations (``gatesim``), which run

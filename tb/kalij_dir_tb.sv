@@ -227,6 +227,7 @@ module kalij_dir_tb;
   bit node_open = 0;
   longint node_taken_cycle = -1;
   realtime node_taken_time = -1;
+  int node_taken_id = -1;
   longint node_answer_cycle = -1;
   longint node_drop_cycle = -1;
   longint node_taken_ring = -1;
@@ -977,6 +978,7 @@ module kalij_dir_tb;
       node_taken_cycle = cycle;
       node_taken_time = $realtime;
       node_taken_ring = ring_cycle;
+      node_taken_id = id;
       r.kind = RING_RESPONSE;
       r.address = p.address;
       e.value = r;
@@ -2469,8 +2471,8 @@ module kalij_dir_tb;
       begin
         wait_until(ring_edge + (take_edge - 1.5) * ring_period_ns);
         id = ring_post(RING_WRITE, REG_CONTROL, 0);
-        wait (node_taken_time >= 0);
-        write_taken_time = node_taken_time;
+        for (int waited = 0; node_taken_id != id && waited < 6; waited++) @(negedge ring_clk);
+        write_taken_time = node_taken_id == id ? node_taken_time : -1;
       end
       begin
         wait_until(first_edge - period_ns / 2);
@@ -3665,10 +3667,8 @@ module kalij_dir_tb;
   int handshake_held = 0;
   realtime handshake_ns = 0;
 
-  // Waits are whole picoseconds, because Verilator misorders a wake-up that falls between two time steps
   task automatic wait_until(realtime when);
-    longint ahead_ps = picoseconds(when) - picoseconds($realtime);
-    if (ahead_ps > 0) #(ahead_ps / 1000.0);
+    if (when > $realtime) #(when - $realtime);
   endtask
 
   task automatic take_access(bit [1:0] kind, output int id, output realtime take_time);
