@@ -46,7 +46,7 @@ Both columns come from the `--release` runs of `kalij_dir` and `kalij_dir_eco` a
 databases, and the own checks' figures of both columns from the `make signoff` steps at 837854e on the same databases
 (`runs/release_1_2.rst`). Since then the documents and the bench have changed, and the design has not: the core reset's
 minimum was derived again (22 periods, `runs/core_reset_minimum.rst`), and `test=core_reset_min` was extended. The
-bench, coverage and mutant figures below come from `make function` at a39c012, and sign-off's `faults` passed there
+bench, coverage and mutant figures below come from `make function` at bf85ceb, and sign-off's `faults` passed there
 with the new fault. Sign-off's netlist simulations (`gatesim`) have not run with the extended bench, because they need
 the flow's databases, which this machine has not rebuilt.
 
