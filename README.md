@@ -152,4 +152,4 @@ needs the Debian package `rumur`.
 | `make eco`, `make eco-checks`, `make eco-views` | the revised floorplan's ECO on the base's final database (`FLOW_VARIANT=eco`), then its checks (skew, change list and 3% bound with a bad case, clock-tree comparison, budgets with a bad case) and its views |
 | `make signoff` | everything above from the checkout to release 1.1's GDS, then the reset-hold ECO to release 1.2's base, then side by side the views, the sign-off command in both modes (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and our own checks on the final design (skew against the base's 70 ps budget, SLVT share and its bad case, floorplan and utilization, four-state simulation of the RTL and the final netlist, change list, clock-tree comparison against release 1.1, scan shift); then the revised floorplan's ECO on release 1.2's base, its checks (the same own checks, the 3% bound and the budgets) views and sign-off (`signoff/kalij_dir_eco.toml`). `build/signoff_steps.txt` lists each step's outcome. Detailed routing and each sign-off run hold one lock (`build/heavy.lock`), because each takes about 30 GB. Flow stages run at 8 threads and detailed routing at 14. In the eighth pass, synthesis through detailed routing took 1 h 16 min, of which detailed routing took 46 min, the repair stage 2 h 55 min (the skew trim and three rounds), the finish 6 min and the base's sign-off run 23 min |
 
-The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (11 minutes, 658 s, on a clean clone of commit 166a2da with an empty HOME).
+The build folder is `build/`. CI runs `.ci/run`, which calls `make ci` (11 minutes, 653 s, on a clean clone of commit ccdd8cc with an empty HOME).
